@@ -22,8 +22,9 @@ The testbench runs are named by their ``test`` argument. The partial-sum macro
 model checks the 13-cycle bound from halo read to partial-sum write and the
 16-slot revisit in each run. A cell marked planned names a run or script that
 has not been run yet. Rows B1 to B7 come from a review of the changes A1 to
-A8 by reviewers who had no part in them, and rows C1 and C2 are changes made
-while the RTL was written.
+A8 by reviewers who had no part in them, rows C1 and C2 are changes made
+while the RTL was written, and row C3 is a change that the first routed layout
+called for.
 
 .. list-table:: Table 1. Findings, changes and coverage
    :header-rows: 1
@@ -272,3 +273,16 @@ while the RTL was written.
      - The requantizer runs from edge 10 to 13 and the stream FIFO is written
        at edge 14. The 32-pixel FIFO still covers the tap-8 burst.
      - ``test=workload`` (576 cycles a pass with the receiver always ready)
+   * - C3
+     - Change. On the first routed layout idle drew 18.1% of full load, over
+       the 15% limit (run 02): 1,311 flops were clocked with an empty queue,
+       1,082 of them in the fetch unit (address, pointer and response
+       registers, most with load enables that synthesis left as
+       multiplexers).
+     - Medium
+     - Each datapath unit has a unit clock gate, enabled by ``core_busy`` and
+       held open in the core reset, for the registers that no finer gate
+       covers (DCE Specification, Section 7.1).
+     - Every testbench run starts its first job with the unit gates closed,
+       and ``test=core_reset``, ``test=fabric_reset`` and ``test=errors``
+       start later jobs so too; idle window of the power-ratio script

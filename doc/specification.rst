@@ -636,7 +636,24 @@ Gating enables are registered one cycle ahead of their clock gates. The lane
 and column enables travel with each sample, and every pipeline stage gates its
 own registers from the sample it holds, so a pass boundary never freezes the
 samples of the previous pass. Operand registers hold their value when a column
-is disabled or a slot carries no sample. The halo and partial-sum macros are enabled only on real accesses.
+is disabled or a slot carries no sample. The halo and partial-sum macros are
+enabled only on real accesses.
+
+Each datapath unit (fetch, bounding box, sampler, MAC array, partial sums,
+requantizer and stream) also has a unit clock gate for the registers that no
+finer gate covers: address generators, burst and FIFO pointers, the read
+response register, counters and the valid bits of the pipelines. Its enable is
+``core_busy``, the sequencer's registered flag for a job queued or running, and
+it is held open while the core reset is asserted. ``core_busy`` rises on the
+edge that takes a start into the queue, and the units are clocked from the
+next edge on, the one at which ``job_start`` rises. It falls on the edge that
+takes the stream unit's end of the last job, which the units still see; by then
+every unit has finished that job and holds no request towards another. The
+sequencer and configuration registers stay on the free-running clock, since
+they accept a start and report completions while the core is idle. The finer gates also stay
+on the free-running clock, so no register of the source is behind two gates;
+synthesis may add gates of its own behind a unit gate. The macros' clock pins
+are not gated.
 
 7.2 Budget by unit
 ------------------
@@ -695,6 +712,14 @@ and leakage, 1.55 mW or 12% of full load in the estimate. That holds only if
 few flops run ungated. At 2% ungated (350 flops) the ratio is 12%, at 3% it
 reaches 15%, and at the 10% that the gated-flop target allows it would reach
 31%. The budget is therefore at most 2% of the flops outside clock gates.
+
+The first routed layout (run 02) left 1,311 flops clocked in idle, 6.6% of all
+flops and 1,082 of them in the fetch unit, whose address registers have load
+enables that synthesis did not turn into gates because they arrive late. Idle
+drew 18.1% of full load, and 60.7% of that was the clock network. The unit
+clock gates of Section 7.1 were added for that reason (DCE Design Review, row
+C3); with them only the sequencer, the configuration registers and the
+synchronizers run in idle.
 
 8 Physical design
 =================

@@ -6,6 +6,7 @@ module dce_bbox (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         unit_clock_enable,
 
   input  logic         job_start,
   input  logic [8:0]   width_tiles_m1,
@@ -29,6 +30,22 @@ module dce_bbox (
 );
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  // The registers that no finer gate covers run on unit_clock, which
+  // stops while the core has no job queued or running. Finer gates stay
+  // on clock, so no register is behind two gates of this source.
+  logic unit_clock;
+
+  dce_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_clock_enable || !reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
+
+  // ==========================================================================
   // Constants
   // ==========================================================================
 
@@ -44,7 +61,7 @@ module dce_bbox (
   logic busy;
   logic stage_any_valid;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     gate_open <= box_tile_start || busy || stage_any_valid;
   end
 
@@ -72,7 +89,7 @@ module dce_bbox (
   assign beat_first = (tap_row == 2'd0) && (tap_col == 2'd0) && (beat_row == 3'd0) && !beat_half;
   assign beat_last  = (tap_row == 2'd2) && (tap_col == 2'd2) && (beat_row == 3'd7) && beat_half;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n || job_start) begin
       beat_half <= 1'b0;
       beat_row  <= 3'd0;
@@ -94,7 +111,7 @@ module dce_bbox (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n || job_start) begin
       tile_x <= 9'd0;
       tile_y <= 9'd0;
@@ -132,7 +149,7 @@ module dce_bbox (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       stage1_valid <= 1'b0;
     end else begin
@@ -167,7 +184,7 @@ module dce_bbox (
   assign last_x = $signed({1'b0, width_tiles_m1, 3'b111});
   assign last_y = $signed({1'b0, height_tiles_m1, 3'b111});
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       stage2_valid <= 1'b0;
     end else begin
@@ -215,7 +232,7 @@ module dce_bbox (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       stage3_valid <= 1'b0;
     end else begin
@@ -250,7 +267,7 @@ module dce_bbox (
   logic signed [12:0]       stage4_min_y;
   logic signed [12:0]       stage4_max_y;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       stage4_valid <= 1'b0;
     end else begin
@@ -320,7 +337,7 @@ module dce_bbox (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       boxes_complete <= 1'b0;
     end else begin
@@ -347,7 +364,7 @@ module dce_bbox (
   assign tile_span_x = tile_max_x - tile_min_x;
   assign tile_span_y = tile_max_y - tile_min_y;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       decide1_valid <= 1'b0;
     end else begin
@@ -388,7 +405,7 @@ module dce_bbox (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       decide2_valid <= 1'b0;
     end else begin
@@ -428,7 +445,7 @@ module dce_bbox (
   assign result_load = decide2_valid;
   assign tile_done   = decide2_valid;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n || job_start) begin
       box_valid <= 1'b0;
       busy      <= 1'b0;
@@ -469,7 +486,7 @@ module dce_bbox (
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (reset_n) begin
       assert (!(result_load && box_valid)) else $error("dce_bbox: result register overwritten");
       assert (!(box_beat_valid && !busy)) else $error("dce_bbox: box beat outside a tile read");

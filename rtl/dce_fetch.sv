@@ -8,6 +8,7 @@ module dce_fetch #(
   input  logic         clock,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         unit_clock_enable,
 
   // Running job
   input  logic         job_start,
@@ -86,6 +87,22 @@ module dce_fetch #(
 );
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  // The registers that no finer gate covers run on unit_clock, which
+  // stops while the core has no job queued or running. Finer gates stay
+  // on clock, so no register is behind two gates of this source.
+  logic unit_clock;
+
+  dce_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_clock_enable || !reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
+
+  // ==========================================================================
   // Constants
   // ==========================================================================
 
@@ -151,7 +168,7 @@ module dce_fetch #(
   assign column_group_words = param_words + 28'(PARAM_BEATS);
 
   // Tiles per plane by shift and add, once per job
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       setup_busy      <= 1'b0;
       constants_ready <= 1'b0;
@@ -164,7 +181,7 @@ module dce_fetch #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (job_start) begin
       setup_count        <= 4'd0;
       setup_multiplier   <= height_tiles;
@@ -243,7 +260,7 @@ module dce_fetch #(
   assign request_weight     = weight_active && constants_ready && (weight_reserved || weight_free[weight_tap]);
   assign weight_info        = TAG_INFO'({weight_tap, weight_beat});
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       weight_active <= 1'b0;
       weight_free   <= 9'h1FF;
@@ -349,7 +366,7 @@ module dce_fetch #(
   assign offset_column_last   = (offset_column_channel + 9'(COLUMNS)) > {1'b0, out_ch_m1};
   assign request_offset       = offset_active && constants_ready && (offset_reserved != 6'(OFS_DEPTH));
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       offset_active <= 1'b0;
     end else if (job_start) begin
@@ -436,7 +453,7 @@ module dce_fetch #(
   assign box_len     = (box_second || box_split) ? 2'd1 : 2'd2;
   assign request_box = box_reading && (bulk_room >= 7'(box_len));
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       box_active     <= 1'b0;
       box_reading    <= 1'b0;
@@ -557,7 +574,7 @@ module dce_fetch #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n || job_start) begin
       halo_state         <= HALO_IDLE;
       empty_done_pending <= 1'b0;
@@ -710,7 +727,7 @@ module dce_fetch #(
     single_todo_next[single_pick] = 1'b0;
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n || job_start) begin
       single_state          <= SINGLE_IDLE;
       single_empty_response <= 1'b0;
@@ -824,7 +841,7 @@ module dce_fetch #(
   assign axi_arvalid    = ar_valid && reset_n;
   assign axi_rready     = read_ready && reset_n;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       ar_valid       <= 1'b0;
       ar_stage_valid <= 1'b0;
@@ -845,7 +862,7 @@ module dce_fetch #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!ar_output_free && grant_any) begin
       ar_stage_address <= grant_address;
       ar_stage_len_m1  <= grant_len_m1;
@@ -868,7 +885,7 @@ module dce_fetch #(
   logic [127:0]                 response_data;
   logic                         burst_end;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     tag_gate_open <= weight_active || offset_active || box_active || (halo_state != HALO_IDLE)
                   || (single_state != SINGLE_IDLE) || fill_cmd_valid || single_req_valid;
   end
@@ -889,7 +906,7 @@ module dce_fetch #(
   assign tag_head  = tag_memory[tag_read_pointer];
   assign burst_end = response_valid && response_last;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       tag_write_pointer <= '0;
       tag_read_pointer  <= '0;
@@ -915,7 +932,7 @@ module dce_fetch #(
 
   assign beat_error = (axi_rresp == 2'b10) || (axi_rresp == 2'b11);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       read_ready     <= 1'b0;
       response_valid <= 1'b0;
@@ -933,7 +950,7 @@ module dce_fetch #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     response_last <= axi_rlast;
     response_data <= beat_error ? 128'd0 : axi_rdata;
   end
@@ -948,7 +965,7 @@ module dce_fetch #(
   assign bulk_return = response_valid && ((tag_head.stream == STREAM_HALO) || (tag_head.stream == STREAM_BOX));
   assign bulk_issue  = grant_halo ? 7'(halo_len) : (grant_box ? 7'(box_len) : 7'd0);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       bulk_room <= 7'(BULK_CAP);
     end else begin
@@ -1025,7 +1042,7 @@ module dce_fetch #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       box_beat_valid    <= 1'b0;
       wgt_wr_valid      <= 1'b0;
@@ -1116,7 +1133,7 @@ module dce_fetch #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n || job_start) begin
       offset_write_pointer <= 6'd0;
       offset_read_pointer  <= 6'd0;
@@ -1150,7 +1167,7 @@ module dce_fetch #(
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (reset_n) begin
       assert (!(response_valid && tag_count == 7'd0)) else $error("dce_fetch: read beat with no burst outstanding");
       assert (!(ofs_pop && !ofs_valid)) else $error("dce_fetch: offset FIFO popped while empty");

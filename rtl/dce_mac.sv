@@ -8,6 +8,7 @@ module dce_mac #(
   input  logic                    clock,
   input  logic                    reset_n,
   input  logic                    scan_en,
+  input  logic                    unit_clock_enable,
 
   input  logic                    issue_valid,
   input  logic [COLUMNS-1:0]      issue_column_enable,
@@ -32,6 +33,22 @@ module dce_mac #(
   output logic [16*COLUMNS-1:0]   requant_scale,
   output logic [5*COLUMNS-1:0]    requant_shift
 );
+
+  // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  // The registers that no finer gate covers run on unit_clock, which
+  // stops while the core has no job queued or running. Finer gates stay
+  // on clock, so no register is behind two gates of this source.
+  logic unit_clock;
+
+  dce_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_clock_enable || !reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
 
   localparam int TAPS          = 9;
   localparam int WEIGHT_BEATS  = (COLUMNS + 1) / 2;
@@ -96,7 +113,7 @@ module dce_mac #(
   logic [2:0]         tap_first;
   logic [COLUMNS-1:0] swap;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       for (int s = 0; s < 8; s++) begin
         column_valid[s] <= '0;
@@ -135,7 +152,7 @@ module dce_mac #(
     write_data <= wgt_wr_data;
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       write_weight_beat <= '0;
       write_param_beat  <= '0;
@@ -206,7 +223,7 @@ module dce_mac #(
     entry_written[8] = write_param_beat[PARAM_BEATS - 1];
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       entry_valid <= '0;
     end else begin
@@ -221,7 +238,7 @@ module dce_mac #(
   end
 
   // shadow state
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       shadow_free <= 1'b1;
     end else if (shadow_load) begin

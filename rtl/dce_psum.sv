@@ -8,6 +8,7 @@ module dce_psum #(
   input  logic                  clock,
   input  logic                  reset_n,
   input  logic                  scan_en,
+  input  logic                  unit_clock_enable,
 
   input  logic                  issue_valid,
   input  logic [COLUMNS-1:0]    issue_column_enable,
@@ -25,6 +26,22 @@ module dce_psum #(
   output logic                  final_job_last
 );
 
+  // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  // The registers that no finer gate covers run on unit_clock, which
+  // stops while the core has no job queued or running. Finer gates stay
+  // on clock, so no register is behind two gates of this source.
+  logic unit_clock;
+
+  dce_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_clock_enable || !reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
+
   // The write pins are loaded at edge 9 and the macro writes at edge 10.
   // READ_TO_WRITE must stay at 13 or less, the bound from halo read to
   // psum write.
@@ -40,7 +57,7 @@ module dce_psum #(
   logic [COLUMNS-1:0] column_valid [STAGES];
   logic [STAGES-1:0]  stage_clock;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       for (int s = 0; s < STAGES; s++) begin
         column_valid[s] <= '0;
@@ -212,7 +229,7 @@ module dce_psum #(
   // Final sums
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       final_valid <= '0;
     end else begin

@@ -8,6 +8,7 @@ module dce_requant #(
   input  logic                  clock,
   input  logic                  reset_n,
   input  logic                  scan_en,
+  input  logic                  unit_clock_enable,
 
   input  logic [COLUMNS-1:0]    final_valid,
   input  logic [24*COLUMNS-1:0] final_sum,
@@ -23,6 +24,22 @@ module dce_requant #(
   output logic                  result_tile_last,
   output logic                  result_job_last
 );
+
+  // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  // The registers that no finer gate covers run on unit_clock, which
+  // stops while the core has no job queued or running. Finer gates stay
+  // on clock, so no register is behind two gates of this source.
+  logic unit_clock;
+
+  dce_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_clock_enable || !reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
 
   localparam int STAGES = 4;
 
@@ -83,7 +100,7 @@ module dce_requant #(
   logic [STAGES:1]    tile_last;
   logic [STAGES:1]    job_last;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       for (int s = 1; s <= STAGES; s++) begin
         column_valid[s] <= '0;

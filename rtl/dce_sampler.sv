@@ -6,6 +6,7 @@ module dce_sampler (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         unit_clock_enable,
 
   input  logic         issue_valid,
   input  logic         issue_copy,
@@ -27,6 +28,22 @@ module dce_sampler (
 
   output logic [63:0]  sample
 );
+
+  // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  // The registers that no finer gate covers run on unit_clock, which
+  // stops while the core has no job queued or running. Finer gates stay
+  // on clock, so no register is behind two gates of this source.
+  logic unit_clock;
+
+  dce_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_clock_enable || !reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
 
   localparam int LANES = 8;
 
@@ -83,7 +100,7 @@ module dce_sampler (
   logic [LANES-1:0] lane_valid1;
   logic [LANES-1:0] lane_valid2;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       lane_valid0 <= '0;
       lane_valid1 <= '0;

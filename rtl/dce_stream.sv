@@ -8,6 +8,7 @@ module dce_stream #(
   input  logic                 clock,
   input  logic                 reset_n,
   input  logic                 scan_en,
+  input  logic                 unit_clock_enable,
 
   input  logic                 result_valid,
   input  logic [COLUMNS-1:0]   result_present,
@@ -24,6 +25,22 @@ module dce_stream #(
   output logic                 stream_credit,
   output logic                 stream_job_end
 );
+
+  // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  // The registers that no finer gate covers run on unit_clock, which
+  // stops while the core has no job queued or running. Finer gates stay
+  // on clock, so no register is behind two gates of this source.
+  logic unit_clock;
+
+  dce_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_clock_enable || !reset_n),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
 
   localparam int DEPTH       = 32;
   localparam int ENTRY_BITS  = 9*COLUMNS + 2;
@@ -63,7 +80,7 @@ module dce_stream #(
 
   assign head = entry[read_pointer];
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -109,7 +126,7 @@ module dce_stream #(
   logic busy;
   logic output_clock;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       busy <= 1'b0;
     end else begin
@@ -124,7 +141,7 @@ module dce_stream #(
     .gated_clock (output_clock)
   );
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       output_valid   <= 1'b0;
       second_beat    <= 1'b0;

@@ -534,10 +534,12 @@ def case_quadrant():
                  ["spread", "coarse", "negative", "spread"])
     wide_plan = add_wide_quadrants(case)
     add_deep_singles(case)
+    add_group_singles(case)
 
-    result, wide, deep = case.run()
+    result, wide, deep, group = case.run()
     check_wide_quadrants(case, wide, wide_plan)
     check_deep_singles(case, deep)
+    check_group_singles(case, group)
     check_edge_singles(case, [wide, deep])
 
     tiles = {(tile.tile_x, tile.tile_y): tile for tile in result.tiles}
@@ -620,6 +622,35 @@ def add_deep_singles(case):
     aim_edge(offsets, rng, tile_pixels(0, 0, [2]), 4, (width - 1, 3))
     case.add_job(random_inputs(rng, width, height, 32, limit=16), offsets, random_weights(rng, 32, 4),
                  ["spread", "coarse", "negative", "spread"])
+
+
+def add_group_singles(case):
+    """Single reads in the first slots of a pass in each channel group. The
+    fill of quadrant 0 is three rows, so a group's pass can start on the
+    cycle after the previous one, and the single reads must still take the
+    new group's channels."""
+    rng = case.rng
+    width, height = 40, 8
+    offsets = Offsets(width, height)
+    offsets.random(rng, fixed(1))
+    pixels = tile_pixels(0, 0, [0])
+    offsets.cluster(rng, pixels, (-1, 4), (0, 1))
+    x, y = pixels[0]
+    for k in range(3):
+        offsets.aim(k, x, y, ((34 + k) << 8) + int(rng.integers(0, 256)),
+                    (1 << 8) + int(rng.integers(0, 256)))
+    case.add_job(random_inputs(rng, width, height, 32, limit=16), offsets, random_weights(rng, 32, 4),
+                 ["spread", "coarse", "negative", "spread"])
+
+
+def check_group_singles(case, result):
+    job = result.data.job
+    case.expect(job.groups == 4, "group job has not four channel groups")
+    tile = result.tiles[0]
+    first = [single for single in tile.singles
+             if single.tap < 3 and (single.pixel_x, single.pixel_y) == (0, 0)]
+    case.expect(tile.quadrant_mode and len(first) == 3,
+                f"group job tile 0 has {len(first)} single reads in its first slots")
 
 
 def check_wide_quadrants(case, result, plan):

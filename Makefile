@@ -43,7 +43,7 @@ bench:
 # ----------------------------------------------------------------------------
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff-early: place
 	$(SIGNOFF) --early $(ORFS_RESULTS)/3_place.def --out $(BUILD)/signoff/early
@@ -58,11 +58,13 @@ floorplan-check: place
 layout-counts:
 	$(PYTHON) checks/layout_counts.py $(ORFS_RESULTS)/6_final.def
 
-# Every level from a clean checkout to GDS, the whole sign-off run and the
-# project's own checks. Each step runs even when an earlier one fails, so one
-# run shows every miss; the target fails if any step failed.
+# Every level from a clean checkout to GDS, the hand-off views, the whole
+# sign-off run and the project's own checks. Each step runs even when an
+# earlier one fails, so one run shows every miss; the target fails if any
+# step failed.
 signoff: final
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) --out $(BUILD)/signoff/dce || status=1; \
 	$(MAKE) layout-counts || status=1; \
 	$(MAKE) checks || status=1; \

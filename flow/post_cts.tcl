@@ -20,17 +20,19 @@ proc is_register_clock {term} {
 
 # Nets are collected from each root through buffers, inverters and clock
 # gates. A net that reaches a register or macro clock pin is a leaf, and
-# every other one belongs to the trunk.
+# every other one belongs to the trunk. The nets of the ungated core_clk tree
+# that carry the clock uninverted are kept for the macro clock pins.
 set core_root   [[$block findBTerm core_clk] getNet]
 set fabric_root [[[$block findInst u_clock_mux.select] findITerm Y] getNet]
 
 set trunk_nets  {}
 set core_leaves {}
-set pending [list [list $core_root core] [list $fabric_root fabric]]
+set core_nets   {}
+set pending [list [list $core_root core 0] [list $fabric_root fabric 0]]
 array set seen {}
 while {[llength $pending] > 0} {
     set pending [lassign $pending item]
-    lassign $item net branch
+    lassign $item net branch inverted
     if {[info exists seen([$net getName])]} continue
     set seen([$net getName]) 1
     set leaf 0
@@ -41,11 +43,11 @@ while {[llength $pending] > 0} {
         if {[is_register_clock $term]} {
             set leaf 1
         } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
-            lappend pending [list [[$inst findITerm GCLK] getNet] gated]
+            lappend pending [list [[$inst findITerm GCLK] getNet] gated $inverted]
         } elseif {[regexp {^(BUF|INV)} $master]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
-                lappend pending [list $out $branch]
+                lappend pending [list $out $branch [expr {$inverted ^ [string match INV* $master]}]]
             }
         }
     }
@@ -54,6 +56,9 @@ while {[llength $pending] > 0} {
     } elseif {$branch eq "core" && [llength [$net getBTerms]] == 0} {
         lappend core_leaves $net
     }
+    if {$branch eq "core" && !$inverted && [llength [$net getBTerms]] == 0} {
+        lappend core_nets $net
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -61,10 +66,13 @@ while {[llength $pending] > 0} {
 # ----------------------------------------------------------------------------
 
 # A macro clock pin loads as much as 40 register clock pins, so each one
-# gets its own buffer beside it. The buffer hangs on the net that feeds
-# the nearest leaf buffer of the ungated core_clk tree, so that the macro is
-# clocked with the registers around it. Some leaf nets also feed further
-# buffers, so only leaf buffers fed from the trunk are taken.
+# gets its own buffer beside it. Most registers sit behind a unit or finer
+# clock gate, so few leaves of the ungated tree reach registers, and those
+# lie far from the macros. The buffer hangs instead on the net of the
+# ungated core_clk tree, driven from within 60 um of the pin, whose arrival
+# plus the branch's own delay comes nearest the mean arrival at the
+# register clock pins. The macro is then clocked with the registers that it
+# exchanges data with. Where no driver lies that near, the nearest is taken.
 proc driver_of {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -74,18 +82,46 @@ proc driver_of {net} {
     return ""
 }
 
-array set on_trunk {}
-foreach net $trunk_nets {
-    set on_trunk([$net getName]) 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set arrival_sum   0.0
+set arrival_count 0
+foreach clock_pin [all_registers -clock_pins -clock core_clk] {
+    set arrival [get_property $clock_pin arrival_max]
+    if {$arrival eq ""} continue
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr arrival_count
+}
+if {$arrival_count == 0} {
+    error "no register clock pin of core_clk has an arrival"
+}
+set target_arrival [expr {$arrival_sum / $arrival_count}]
+
+# Delay from the hang point to the macro pin at the slow corner, after
+# placement: a BUFx12f with one macro clock pin, and its input wire from the
+# net. A first layout placed each macro 51 to 75 ps after the arrival of
+# its hang point, from 24 to 60 um away, which this fits. The flow sources
+# this file inside a procedure, so the two figures are global for the
+# procedure below.
+set ::sram_buffer_delay 45.0
+set ::sram_wire_delay   0.5
+set sram_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+proc sram_branch_delay {distance} {
+    expr {$::sram_buffer_delay + $::sram_wire_delay * double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-set leaf_drivers {}
-foreach net $core_leaves {
+set hang_points {}
+foreach net $core_nets {
     set driver [driver_of $net]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
-    if {[info exists on_trunk([[[$driver findITerm A] getNet] getName])]} {
-        lappend leaf_drivers [list $driver {*}[center $driver]]
+    if {$driver eq "" || [$driver findITerm Y] eq "NULL"} continue
+    if {[catch {get_property [get_pins "[$driver getName]/Y"] arrival_max} arrival] || $arrival eq ""} {
+        continue
     }
+    lappend hang_points [list $net $arrival {*}[center $driver]]
+}
+if {[llength $hang_points] == 0} {
+    error "no buffer of the core_clk tree has an arrival"
 }
 
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -97,32 +133,52 @@ foreach pin $::sram_clock_pins {
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
     set best ""
-    set best_distance 0
-    foreach leaf $leaf_drivers {
-        lassign $leaf driver leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
+    set best_error 0
+    set nearest ""
+    set nearest_distance 0
+    foreach point $hang_points {
+        lassign $point net arrival point_x point_y
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest  $point
+            set nearest_distance $distance
+        }
+        if {$distance > $sram_reach} continue
+        set error [expr {abs($arrival + [sram_branch_delay $distance] - $target_arrival)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $point
+            set best_error $error
         }
     }
     if {$best eq ""} {
-        error "no ungated core_clk leaf buffer for [$inst getName]"
+        set best $nearest
     }
+    lassign $best net arrival point_x point_y
 
     set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
-    set net    [odb::dbNet_create $block "sram_clock_$index"]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm $pin_name] connect $net
+    set macro_net [odb::dbNet_create $block "sram_clock_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $macro_net
+    [$inst findITerm $pin_name] connect $macro_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s on %s for %s/%s, %.1f um from that leaf buffer" [$buffer getName] \
-        [[[$best findITerm A] getNet] getName] [$inst getName] $pin_name \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    puts [format "%s on %s for %s/%s: driver %.1f um away, arrival %.1f + %.1f ps against a mean of %.1f ps" \
+        [$buffer getName] [$net getName] [$inst getName] $pin_name \
+        [expr {double($distance) / [$block getDbUnitsPerMicron]}] \
+        $arrival [sram_branch_delay $distance] $target_arrival]
     incr index
 }
 detailed_placement
+
+estimate_parasitics -placement
+for {set i 0} {$i < $index} {incr i} {
+    foreach macro_pin [get_pins -of_objects [get_nets sram_clock_$i]] {
+        if {[get_property $macro_pin direction] ne "input"} continue
+        puts [format "%s arrives at %.1f ps against a mean of %.1f ps" \
+            [get_property $macro_pin full_name] [get_property $macro_pin arrival_max] $target_arrival]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Trunk routing rule

@@ -80,7 +80,7 @@ endef
 # The flow tracks its stages by file dates and not every hook, so the
 # layout stages are cleared whenever the content of a hook, a setting or a
 # constraint file differs from the last build.
-FLOW_INPUTS := $(sort $(wildcard $(TOOLS_ROOT)/flow/*.tcl)) $(TOOLS_ROOT)/flow/config.mk \
+FLOW_INPUTS := $(sort $(filter-out %/views.tcl,$(wildcard $(TOOLS_ROOT)/flow/*.tcl))) $(TOOLS_ROOT)/flow/config.mk \
                $(sort $(wildcard $(TOOLS_ROOT)/constraints/*.sdc)) $(TOOLS_ROOT)/tools/tools.mk
 FLOW_STAMP  := $(ORFS_WORK)/flow_inputs.sha256
 
@@ -115,3 +115,35 @@ final: eco
 	$(ORFS_MAKE) finish
 
 gds: final
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF abstract, one Liberty timing view per corner, netlist, parasitics
+# and both modes' constraints, in build/flow/views. Each corner's view is
+# written by flow/views.tcl in a session of its own, with only that corner's
+# libraries loaded, from the functional constraints without set_driving_cell.
+VIEWS_DIR     := $(FLOW_BUILD)/views
+VIEWS_CORNERS := slow typical fast
+
+.PHONY: views
+views: final
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_DIR)/dce_views.sdc
+	for corner in $(VIEWS_CORNERS); do \
+		$(ORFS_MAKE) run CORNERS=$$corner \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_VIEWS)' \
+			VIEWS_DIR=$(VIEWS_DIR) \
+			RUN_SCRIPT=$(TOOLS_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			|| exit 1; \
+		test -s $(VIEWS_DIR)/dce_$$corner.lib || { echo "no timing view for $$corner"; exit 1; }; \
+	done
+	test -s $(VIEWS_DIR)/dce.lef || { echo "no LEF abstract"; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds  $(VIEWS_DIR)/dce.gds
+	cp $(ORFS_RESULTS)/6_final.v    $(VIEWS_DIR)/dce.v
+	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS_DIR)/dce.spef
+	cp $(TOOLS_ROOT)/constraints/dce_func.sdc $(TOOLS_ROOT)/constraints/dce_shift.sdc $(VIEWS_DIR)/
+	rm $(VIEWS_DIR)/dce_views.sdc
+	ls -l $(VIEWS_DIR)

@@ -19,7 +19,14 @@ load_parasitics $::env(INSERTION_PARASITICS)
 # Sinks
 # ----------------------------------------------------------------------------
 
-set registers [all_registers -clock core_clk -clock_pins]
+# The timer counts the SRAM macros among the registers, so their clock pins
+# are taken out here and reported as a group of their own.
+set registers {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend registers $pin
+  }
+}
 set macros {}
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   foreach pin [get_pins -of_objects $macro] {

@@ -941,7 +941,9 @@ module dce_tb;
     bursts_before = memory.bursts_accepted;
     beats_before  = sink.taken_total;
     idle_start    = $realtime;
+    gates_closed  = 1'b1;
     core_cycles(2100);
+    gates_closed  = 1'b0;
     if (memory.bursts_accepted != bursts_before || sink.taken_total != beats_before)
       fail("read or stream traffic during the idle window");
     $display("FIGURE idle_start_ns %0d", longint'($ceil(idle_start)));

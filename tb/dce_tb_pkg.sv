@@ -17,6 +17,11 @@ package dce_tb_pkg;
   bit     core_in_reset = 1'b1;
   bit     reset_checks  = 1'b0;
 
+  // Set by the workload test for its idle window, in which every clock gate
+  // must stay closed (DCE Specification, Section 7.3). The clock-gate models
+  // check it.
+  bit     gates_closed  = 1'b0;
+
   // The first failure stops the run with its time and context, so that a
   // failing run ends early.
   function automatic void fail(string message);

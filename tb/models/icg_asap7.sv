@@ -17,6 +17,10 @@ module ICGx1_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
+  always @(posedge CLK)
+    if (dce_tb_pkg::gates_closed && enable_latched)
+      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+
 endmodule
 
 module ICGx2_ASAP7_75t_L (
@@ -33,6 +37,10 @@ module ICGx2_ASAP7_75t_L (
       enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
+
+  always @(posedge CLK)
+    if (dce_tb_pkg::gates_closed && enable_latched)
+      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
 
 endmodule
 
@@ -51,6 +59,10 @@ module ICGx3_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
+  always @(posedge CLK)
+    if (dce_tb_pkg::gates_closed && enable_latched)
+      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+
 endmodule
 
 module ICGx4_ASAP7_75t_L (
@@ -68,6 +80,10 @@ module ICGx4_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
+  always @(posedge CLK)
+    if (dce_tb_pkg::gates_closed && enable_latched)
+      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+
 endmodule
 
 module ICGx5_ASAP7_75t_L (
@@ -84,5 +100,9 @@ module ICGx5_ASAP7_75t_L (
       enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
+
+  always @(posedge CLK)
+    if (dce_tb_pkg::gates_closed && enable_latched)
+      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
 
 endmodule

@@ -48,17 +48,20 @@ outside the block, measured from that mean arrival.
 The block is timed with a BUFx4 cell driving each input and a 10 fF load on
 each output. Table 2 gives the insertion delay of the routed block at every
 register and macro clock pin, from parasitics extracted from the routed
-layout and without the 5% derates (run 02, ``checks/insertion_delay.py``).
-The fabric clock's tree is shorter, with a mean of 141 ps at SS.
+layout and without the 5% derates (run 04, ``checks/insertion_delay.py``).
+The register pins alone arrive within 38 ps of each other at SS (225.0 to
+263.0 ps). The earliest pins are those of the SRAM macros, which hang on
+the tree apart from the registers. The fabric clock's tree is shorter, with a
+mean of 141 ps at SS (run 02).
 
 .. table:: Table 2. Core clock insertion delay, routed block
 
    ========== ================ ================ ================
    Corner     Minimum          Mean             Maximum
    ========== ================ ================ ================
-   SS         255.7 ps         265.5 ps         287.4 ps
-   TT         187.8 ps         195.2 ps         212.3 ps
-   FF         148.8 ps         155.4 ps         168.9 ps
+   SS         172.8 ps         239.4 ps         263.0 ps
+   TT         128.3 ps         175.3 ps         194.1 ps
+   FF         103.0 ps         139.6 ps         155.2 ps
    ========== ================ ================ ================
 
 3 Resets
@@ -172,7 +175,7 @@ pins on top of it, and the two together must fit the chip's supply budget. The
 block draws about 105 mA at full load in the sign-off power model (estimate,
 DCE Specification, Section 8.3). Most of it enters the halo array in the
 western half of the block. Table 5 gives the drop that the sign-off run
-measured on the routed block (run 02), with each macro's stated power added
+measured on the routed block (run 04), with each macro's stated power added
 to its Liberty power. Both worst points lie at the partial-sum macros. The
 macro figures rest on typical-only views and are estimates.
 
@@ -181,7 +184,7 @@ macro figures rest on typical-only views and are estimates.
    ============== ================
    Rail           Worst drop
    ============== ================
-   VDD            1.77% (11.2 mV)
+   VDD            1.77% (11.1 mV)
    VSS            1.67% (10.5 mV)
    ============== ================
 
@@ -196,8 +199,9 @@ fabric-domain flops take ``core_clk``, ``fabric_clk`` is not used, and
 ``core_rst_n`` and ``fabric_rst_n`` bypass their synchronizers, which are the
 only flops outside the chains. The scan flops have only an inverted output,
 and a chain can invert its data. Table 6 gives the length and polarity of
-each chain as stitched (run 02). Chains 4 to 7 begin with the fabric-domain
-flops, followed by one lockup latch that is not counted as a flop.
+each chain as stitched (run 04). Chains 3, 4 and 5 begin with the
+fabric-domain flops (102, 104 and 71 of them), each followed by one lockup
+latch that is not counted as a flop.
 
 .. table:: Table 6. Scan chains
 
@@ -207,21 +211,53 @@ flops, followed by one lockup latch that is not counted as a flop.
    0 to 7    2,475 each       inverting
    ========= ================ ================
 
-8 Hand-off figures
+8 Hand-off views
+================
+
+``make views`` writes the block's views into ``build/flow/views``, from the
+routed database of the same build. Table 7 lists them.
+
+.. table:: Table 7. Hand-off views
+
+   ============================ ==================================================
+   File                         Content
+   ============================ ==================================================
+   ``dce.gds``                  layout with the macros' views merged
+   ``dce.lef``                  abstract: outline, pins, and each used layer
+                                blocked over the block
+   ``dce_slow.lib``             Liberty timing view at SS
+   ``dce_typical.lib``          Liberty timing view at TT
+   ``dce_fast.lib``             Liberty timing view at FF
+   ``dce.v``                    routed netlist
+   ``dce.spef``                 parasitics extracted from the routed layout
+   ``dce_func.sdc``             functional constraints
+   ``dce_shift.sdc``            scan-shift constraints
+   ============================ ==================================================
+
+Each Liberty view is written with only its own corner loaded, so that no
+corner's delays enter another corner's view. The views are timed from the
+functional constraints without their driving cells. The NPU top's own
+drivers then count once, at the top, and not also inside every arc from a
+clock port. The views carry the propagated clock tree, and their
+clock-to-output and setup times include the insertion delay of Table 2. The
+block is characterized in functional mode only. Scan is timed at the top from
+the netlist and ``dce_shift.sdc``.
+
+9 Hand-off figures
 ==================
 
-The figures of Table 7 come from the routed block and go to the NPU top
-together with its views.
+The figures of Table 8 come from the routed block of run 04 and go to the
+NPU top together with its views.
 
-.. table:: Table 7. Hand-off figures
+.. table:: Table 8. Hand-off figures
 
    ============================================ ================
    Figure                                       Value
    ============================================ ================
    Core clock insertion delay per corner        Table 2
    Static IR drop per rail                      Table 5
-   Idle power, share of full load               18.1% (limit 15%, missed)
-   Partial-load power, share of full load       71.6%
-   Share of flops behind clock gates            93.1%
-   Standard cells and area as placed            75,321 cells, 13,302 um2
+   Idle power, share of full load               7.7% (limit 15%)
+   Partial-load power, share of full load       71.0% (limit 75%)
+   Share of flops behind clock gates            99.6%
+   Standard cells and area as placed            75,074 cells, 13,457 um2
    ============================================ ================

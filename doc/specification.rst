@@ -647,13 +647,13 @@ response register, counters and the valid bits of the pipelines. Its enable is
 it is held open while the core reset is asserted. ``core_busy`` rises on the
 edge that takes a start into the queue, and the units are clocked from the
 next edge on, the one at which ``job_start`` rises. It falls on the edge that
-takes the stream unit's end of the last job, which the units still see; by then
-every unit has finished that job and holds no request towards another. The
-sequencer and configuration registers stay on the free-running clock, since
-they accept a start and report completions while the core is idle. The finer gates also stay
-on the free-running clock, so no register of the source is behind two gates;
-synthesis may add gates of its own behind a unit gate. The macros' clock pins
-are not gated.
+takes the stream unit's end of the last job, and the units still see that
+edge. By then every unit has finished that job and holds no request towards
+another. The sequencer and configuration registers stay on the free-running
+clock, since they accept a start and report completions while the core is
+idle. The finer gates also stay on the free-running clock, so no register of
+the source is behind two gates. Synthesis may add gates of its own behind a
+unit gate. The macros' clock pins are not gated.
 
 7.2 Budget by unit
 ------------------

@@ -23,6 +23,8 @@ of each run that decided something is in this folder under the run's number.
    02   ff1ee5d GDS                +28.9        0            +12.6     1 edge     0     13,302
    03   ff1ee5d whole sign-off     +28.9        0            +12.6     --         0     13,302
    03b  1214a9a whole sign-off     +28.9        0            +12.6     --         0     13,302
+   04   ec5e935 whole sign-off     +45.4        0            +11.5     5 edges    0     13,457
+   06   7d284f6 whole sign-off     +45.4        0            +11.5     --         0     13,457
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -32,3 +34,12 @@ and 03 give the slack of the whole sign-off run (run 03) on the extracted
 layout of run 02, whose overflow is one M6 gcell edge one track over the
 adjusted capacity, with the real tracks free. Run 03 is the sign-off run on
 that layout at commit ff1ee5d.
+
+Run 04 is the first layout of the frozen RTL (commit 67836a7, with unit clock
+gates) through the flow of commit ec5e935 to GDS, and the whole sign-off run
+on it. Its overflow is five M6 gcell edges, each one track over the
+adjusted capacity, with the real tracks free. Run 06 repeats that sign-off
+run on the same layout once ``signoff/pending`` was emptied (commit 1b51c89)
+and the testbench gained its idle-window clock-gate check (commit 7d284f6).
+Neither commit changes the design. A run between them (05) was stopped after
+nine minutes, when that check was written. Record: ``04_gated_signoff.rst``.

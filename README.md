@@ -11,7 +11,7 @@ macros (eight halo banks and two partial-sum register files).
 
 ![Routed DCE](doc/images/dce_placed.png)
 
-Routed layout at commit ff1ee5d (run 02), drawn by `flow/picture.py` without
+Routed layout at commit ec5e935 (run 04), drawn by `flow/picture.py` without
 fill: halo macros (dark) in four columns of two on the west, partial-sum
 macros near the east edge; flops coloured by unit: fetch blue, bounding box
 cyan, halo green, sampler olive, MAC red, partial sums orange, requantizer
@@ -20,41 +20,43 @@ grey.
 
 ## Targets and results
 
-The design is **not signed off**. It is routed to GDS, and the whole
-sign-off run on that GDS (run 03, recorded in `runs/signoff.csv`) passed 27
-checks and failed one, `rtl`, which compares the final netlist with the RTL
-register by register and found 32 recoded multiplier registers (run 03
-record). Those registers are now listed as recoded by synthesis, and a
-repeated whole run (03b) passed again the 26 checks that it finished; its
-rtl check had not finished when this landed. One own target misses: idle
-power is 18.1% of full load against 15%. RTL freeze is not declared, because that miss calls for a change of
-the clock gating. Each figure names its commit and run.
+The design is **signed off**. The layout of run 04 (flow at commit ec5e935,
+RTL frozen at 67836a7) is routed to GDS, and the whole sign-off run on it
+(run 06, at commit 7d284f6, recorded in `runs/signoff.csv`) ended in
+SIGNOFF PASS with 28 checks passed and six not applicable. The project's own
+checks pass on the same layout, and `signoff/pending` is empty. Each figure
+names its run, and `runs/04_gated_signoff.rst` records how idle power and
+the macro clocks were closed. The steps of `make signoff` were run as their
+own targets (`make final`, `make views`, the sign-off run, `make checks`,
+`make layout-counts`, `make xcheck`, `make eqcheck`) on one build, not as
+one call from a clean checkout.
 
 | Target | Specification | Result | Status | Source |
 |---|---|---|---|---|
-| Core clock | 1,066 MHz (938 ps) at SS, 5% OCV, 28 ps setup uncertainty | setup slack +28.9 ps at SS, +236 ps at TT, +297 ps at FF, both modes | met | sign-off slack, run 03 on the run 02 layout (ff1ee5d) |
-| Hold | 8 ps uncertainty, SS and FF | +35.3 ps at SS, +12.6 ps at FF, both modes | met | sign-off slack, run 03 |
-| Port budgets | axi 375 ps, axis 420 ps, ahb and irq 2.0 ns of 4.0 ns, scan 2.0 ns in shift | budgets from the mean clock arrival; port skew 18.1 ps | met | sign-off sdc, clocks, slack, run 03 |
-| Insertion delay | at most 350 ps, per corner | core_clk at most 287.4 ps SS, 212.3 ps TT, 168.9 ps FF (means 265.5, 195.2, 155.4 ps) | met | `checks/insertion_delay.py`, run 02 layout; sign-off clocks, run 03 |
-| SLVT share | at most 32% of cells | 5.6% (LVT 8.7%, RVT 85.7%) | met | `checks/layout_counts.py`, run 02 layout |
-| Gated flops | at least 90% | 93.1% (18,444 of 19,806) | met | `checks/layout_counts.py`, run 02 layout |
-| Outline | 3:2 at 53% starting utilization | 232.5 x 156.6 um die, 1.485:1; 52.6% at the floorplan, 56.2% routed | met | `flow/check_floorplan.py`; sign-off placement, run 03 |
-| Layers | signals M1 to M7, M8 and M9 supply | no signal wire above M7; supply pins on M9 | met | sign-off routing, run 03 |
-| Static IR drop | at most 3% per rail | 1.77% (11.2 mV) worst rail at SS, with 2.0 and 1.5 mW per macro | met | sign-off ir, run 03 |
-| Idle power | at most 15% of full load | 18.1% (4.78 of 26.45 mW, standard cells at SS) | **missed** | `checks/power_ratios.py`, run 02 layout |
-| Partial power | at most 75% of full load | 71.6% (18.93 mW) | met | `checks/power_ratios.py`, run 02 layout |
-| Throughput | `bench_pass_cycles` at most 576 | 576 | met | sign-off goals, run 03 |
-| Bit-exact outputs | against the reference model | 12 of 12 runs pass on RTL, synthesized and final netlists | met | sign-off bench and gatesim, run 03 |
-| Equivalence | netlists equal to the RTL | synthesized and placed netlists proved; final netlist equal to the synthesized one | met | `make eqcheck` at a84e271; sign-off equiv, run 03 |
-| RTL against final netlist | register by register | 32 of 19,972 registers recoded in the multiplier columns | open | sign-off rtl, run 03 |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | met | sign-off drc and lvs, run 03 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; 90% and 80% | met | sign-off coverage and mutants, run 03 |
-| Size | about 48,000 cells, ten macros | 61,893 cells synthesized, 75,321 placed, `COLUMNS` = 4 | above the estimate (run 01) | sign-off size and placement, run 03 |
+| Core clock | 1,066 MHz (938 ps) at SS, 5% OCV, 28 ps setup uncertainty | setup slack +45.4 ps at SS, +190.7 ps at TT, +258.9 ps at FF; shift +4,781.7 ps at SS | met | sign-off slack, run 06 on the run 04 layout (ec5e935) |
+| Hold | 8 ps uncertainty, SS and FF | +34.6 ps at SS, +22.6 ps at TT, +11.5 ps at FF, both modes | met | sign-off slack, run 06 |
+| Port budgets | axi 375 ps, axis 420 ps, ahb and irq 2.0 ns of 4.0 ns, scan 2.0 ns in shift | budgets from the mean clock arrival; port skew 24.5 ps | met | sign-off sdc, clocks, slack, run 06 |
+| Insertion delay | target 300 ps at SS, at most 350 ps per corner | core_clk at most 263.0 ps SS, 194.1 ps TT, 155.2 ps FF (register means 239.4, 175.3, 139.6 ps) | met | `checks/insertion_delay.py`, run 04 layout; sign-off clocks, run 06 |
+| SLVT share | at most 32% of cells | 5.1% (LVT 9.7%, RVT 85.2%) | met | `checks/layout_counts.py`, run 04 layout |
+| Gated flops | at least 90% | 99.6% (19,734 of 19,806) | met | `checks/layout_counts.py`, run 04 layout |
+| Outline | 3:2 at 53% starting utilization | 232.5 x 156.6 um die, 1.485:1; 52.4% at the floorplan, 56.7% routed | met | `flow/check_floorplan.py`, run 04 layout; sign-off placement, run 06 |
+| Layers | signals M1 to M7, M8 and M9 supply | no signal wire above M7; supply pins on M9 | met | sign-off routing, run 06 |
+| Static IR drop | at most 3% per rail | 1.77% (11.1 mV) worst rail at SS, with 2.0 and 1.5 mW per macro | met | sign-off ir, run 06 |
+| Idle power | at most 15% of full load | 7.7% (2.05 of 26.80 mW, standard cells at SS) | met | `checks/power_ratios.py`, run 04 layout |
+| Partial power | at most 75% of full load | 71.0% (19.03 mW) | met | `checks/power_ratios.py`, run 04 layout |
+| Throughput | `bench_pass_cycles` at most 576 | 576 | met | sign-off goals, run 06 |
+| Bit-exact outputs | against the reference model | 12 of 12 runs pass on RTL, synthesized and final netlists | met | sign-off bench and gatesim, run 06 |
+| Equivalence | netlists equal to the RTL | synthesized and placed netlists proved; final netlist equal to the synthesized one | met | `make eqcheck` and `make eqcheck-synth` at ec5e935; sign-off equiv, run 06 |
+| RTL against final netlist | register by register | outputs, clocks, resets and macro inputs proved; 19,668 of 19,886 next states proved, the rest without difference in 64 random runs | met | sign-off rtl, run 06 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | met | sign-off drc and lvs, run 06 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; 96.7% and 90% | met | sign-off coverage and mutants, run 06 |
+| Size | about 48,000 cells, ten macros | 61,270 cells synthesized, 75,074 placed, `COLUMNS` = 4 | above the estimate (run 01) | sign-off size and placement, run 06 |
 
-Power at full load is 81.4 mW in sign-off's power check, of which 54.9 mW
+Power at full load is 81.7 mW in sign-off's power check, of which 54.9 mW
 is the SRAM macros' Liberty power with the stated macro power added. The
 block is flat and has one level, so the check of flat timing across a
-hierarchy does not apply.
+hierarchy does not apply. The hand-off views (`make views`) are described
+in the DCE Integration Notes, Section 8.
 
 ## Repository
 
@@ -80,9 +82,13 @@ what the project builds. The tools of `tools/README.rst` must be installed.
 | Command | What it does |
 |---|---|
 | `.ci/run` | continuous integration: installs what it uses and runs `make ci` |
-| `make ci` | the test command: model self-tests, case check, `signoff run --only lock,design,bench,mutants`, synthesis and placement, equivalence, `signoff run --early` on the placed DEF, the floorplan check and the four-state check |
+| `make ci` | the test command: model self-tests, case check, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and placement, equivalence, `signoff run --early` on the placed DEF, sign-off's placement, macro and grid checks on the placed DEF, the floorplan check and the four-state check |
 | `make bench` | all twelve testbench runs in Verilator |
 | `make place` | synthesis, floorplan and placement |
+| `make final` | the flow to the routed and filled GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make signoff` | everything from a clean checkout: GDS, views, the whole sign-off run and the own checks |
+| `make checks` | power ratios, insertion delay and scan flush on the latest layout (about 30 minutes) |
 | `make xcheck` | four-state power-on check of the control outputs |
 
 Open items stand in `signoff/pending`.

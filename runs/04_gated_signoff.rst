@@ -250,3 +250,23 @@ now 96.7% of all (29 of 30) and 90% of control (18 of 20). The three
 survivors are those named in Section 4. The rtl check rests 218 of 59,866
 compare points on random runs, as in run 04, and is not a full proof of
 those points.
+
+Run 07 is one ``make signoff`` in a clean checkout of commit 5adaa01. It
+took 112 minutes on 8 threads and gave the same final DEF and netlist as
+run 04. Its last lines of interest:
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dce: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+   PASS power_ratios idle/full   7.7% (limit 15%)
+   PASS power_ratios partial/full  71.0% (limit 75%)
+   PASS insertion_delay: 3 corners within 350 ps
+   PASS scan_flush: 8 chains shifted at 100 MHz in shift mode
+   XCHECK PASS
+   equivalence of the placed netlist: exit 0
+
+The lock check had nothing to compare in that checkout, which lies outside
+the project's usual folder, and the record check found every figure equal
+to those of run 06 in ``runs/signoff.csv``.

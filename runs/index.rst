@@ -25,6 +25,7 @@ of each run that decided something is in this folder under the run's number.
    03b  1214a9a whole sign-off     +28.9        0            +12.6     --         0     13,302
    04   ec5e935 whole sign-off     +45.4        0            +11.5     5 edges    0     13,457
    06   7d284f6 whole sign-off     +45.4        0            +11.5     --         0     13,457
+   07   5adaa01 make signoff       +45.4        0            +11.5     5 edges    0     13,457
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -43,3 +44,8 @@ run on the same layout once ``signoff/pending`` was emptied (commit 1b51c89)
 and the testbench gained its idle-window clock-gate check (commit 7d284f6).
 Neither commit changes the design. A run between them (05) was stopped after
 nine minutes, when that check was written. Record: ``04_gated_signoff.rst``.
+
+Run 07 is one ``make signoff`` in a clean checkout of commit 5adaa01. It
+rebuilt the layout of run 04 bit for bit (same final DEF and netlist), wrote
+the hand-off views, ended in SIGNOFF PASS, and passed the own checks, the
+four-state check and the equivalence check.

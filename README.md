@@ -26,10 +26,10 @@ RTL frozen at 67836a7) is routed to GDS, and the whole sign-off run on it
 SIGNOFF PASS with 28 checks passed and six not applicable. The project's own
 checks pass on the same layout, and `signoff/pending` is empty. Each figure
 names its run, and `runs/04_gated_signoff.rst` records how idle power and
-the macro clocks were closed. The steps of `make signoff` were run as their
-own targets (`make final`, `make views`, the sign-off run, `make checks`,
-`make layout-counts`, `make xcheck`, `make eqcheck`) on one build, not as
-one call from a clean checkout.
+the macro clocks were closed. One `make signoff` from a clean checkout of
+commit 5adaa01 (run 07, 112 minutes on 8 threads) rebuilt the same layout
+bit for bit, wrote the views, ended in SIGNOFF PASS and passed every own
+check.
 
 | Target | Specification | Result | Status | Source |
 |---|---|---|---|---|

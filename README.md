@@ -29,7 +29,10 @@ names its run, and `runs/04_gated_signoff.rst` records how idle power and
 the macro clocks were closed. One `make signoff` from a clean checkout of
 commit 5adaa01 (run 07, 112 minutes on 8 threads) rebuilt the same layout
 bit for bit, wrote the views, ended in SIGNOFF PASS and passed every own
-check.
+check. Nothing is open in `signoff/pending`. Known weaknesses stay listed in
+the run record: three mutants survive, 218 of 59,866 compare points of the
+rtl check rest on random runs, and the Liberty views have not been timed in
+a top-level run.
 
 | Target | Specification | Result | Status | Source |
 |---|---|---|---|---|

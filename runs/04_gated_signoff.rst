@@ -270,3 +270,8 @@ run 04. Its last lines of interest:
 The lock check had nothing to compare in that checkout, which lies outside
 the project's usual folder, and the record check found every figure equal
 to those of run 06 in ``runs/signoff.csv``.
+
+Not checked here: the Liberty views of ``make views`` were written for SS,
+TT and FF and their clock-to-output read for one port at each corner (375,
+268 and 207 ps for ``axi_arvalid``), but no top-level timing run has used
+them.

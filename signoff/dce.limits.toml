@@ -81,3 +81,9 @@ macro_mw = { fakeram_256x64 = 2.0, fakeregfile_64x64 = 1.5 }
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 576
+
+# Outline at RTL freeze: 3:2 at 53% starting utilization
+# (232.524 x 156.6 um die, 228.204 x 152.28 um core)
+[[goal]]
+figure = "die_area_um2"
+max    = 36500

@@ -727,123 +727,317 @@ synchronizers run in idle.
 8.1 Cells and area
 ------------------
 
-Table 11 gives the storage that sets most of the flop count.
+The block is synthesized from the frozen RTL (commit 67836a7) and laid out by
+the flow of commit ec5e935 (run 04). Sign-off run 06 (commit 7d284f6) passed on
+that layout. The measured figures of this section come from the cell-budget
+script (``checks/cell_budget.py``) on the synthesized netlist and the run 04
+DEFs. It takes cell areas from the kit's Liberty for the netlist and from its
+LEF for the layout.
+
+Table 11 gives the storage that sets most of the flop count, as estimated and
+as synthesized.
 
 .. table:: Table 11. Main storage in flops
 
-   ============================================= ==========
-   Storage                                       Flops
-   ============================================= ==========
-   Sampler-offset FIFO, 48 x 128                 6,144
-   Weight store, 9 x 256 and one parameter beat  2,432
-   Stream FIFO, 32 x 37                          1,184
-   Partial-sum word carried from edge 1 to 9     768
-   Active and shadow weights, 4 x 128            512
-   ============================================= ==========
+   ============================= ================================ ================================
+   Storage                       Estimate                         Synthesized, RTL 67836a7
+   ============================= ================================ ================================
+   Sampler-offset FIFO           48 x 128, 6,144                  48 x 112, 5,376
+   Read tag FIFO                 none                             48 x 17, 816
+   Weight store                  9 x 256 and one parameter beat,  9 x 256 and 4 x 21, 2,388
+                                 2,432
+   Stream FIFO                   32 x 37, 1,184                   32 x 38, 1,216
+   Partial-sum word, edge 1 to 9 768                              768
+   Active and shadow weights     4 x 128, 512                     4 x 128, 512
+   ============================= ================================ ================================
 
-Table 12 is the pre-synthesis estimate by unit. Cell areas come from the kit's
-Liberty (SDFHx1 0.3645 um2, FAx1 0.204 um2, AO22x1 0.131 um2), with an average
-of 0.13 um2 for arithmetic cells, 0.10 um2 for multiplexers and 0.08 um2 for
-control.
+A FIFO entry leaves out the two lowest fraction bits of each offset, which the
+sampler does not use. The parameter beat keeps 21 bits per column, the 16-bit
+scale and the 5-bit shift. The read tag FIFO holds one entry per outstanding
+burst of the R channel and was not in the estimate.
 
-.. table:: Table 12. Cell and area estimate, COLUMNS = 4
+Table 12 sets the pre-synthesis estimate by unit beside the synthesized
+netlist. The estimate takes cell areas from the kit's Liberty (SDFHx1
+0.3645 um2, FAx1 0.204 um2, AO22x1 0.131 um2), with an average of 0.13 um2 for
+arithmetic cells, 0.10 um2 for multiplexers and 0.08 um2 for control, and
+prices every flop as a scan flop. Synthesis maps the flops to DFFHQNx1
+(0.2916 um2) and the floorplan swaps them for scan flops (Table 13).
 
-   ================================ ======== ========== ==========
-   Unit                             Flops    Other      Area um2
-                                             cells
-   ================================ ======== ========== ==========
-   Sampler and crossbar             740      6,480      1,070
-   Fetch unit and fill path         900      2,500      580
-   Sampler-offset FIFO              6,144    4,000      2,640
-   Weight store                     2,432    1,500      1,040
-   Bounding-box unit                1,200    2,500      740
-   Sequencer                        600      2,000      420
-   Stream FIFO and output           1,184    950        520
-   Configuration                    500      1,000      270
-   Four columns with requantizers   3,872    10,960     2,840
-   Clock gates                               151        40
-   Total                            17,572   32,041     10,150
-   ================================ ======== ========== ==========
+.. table:: Table 12. Cells and area by unit, COLUMNS = 4
 
-The estimate is about 49,600 cells and 10,150 um2 before placement buffers and
-the clock tree. The macros add 8 x 702.24 + 2 x 234.08 = 6,086 um2
-(``fakeram_256x64`` is 16.72 x 42.0 um, ``fakeregfile_64x64`` 8.36 x 28.0 um).
-At 53% starting utilization the core is (10,150 + 6,086) / 0.53 = 30,630 um2,
-which in a 3:2 rectangle is about 214 x 143 um. The sampler-offset FIFO alone
-takes a quarter of the cell area, and its growth from 24 to 48 beats added
-3,072 flops and about 1,120 um2. Trial synthesis sets the real size.
+   ================================ ======== ======== ======== ======== ======== ========
+   ..                               Estimate                   Synthesized, RTL 67836a7
+   -------------------------------- -------------------------- --------------------------
+   Unit                             Flops    Other    Area um2 Flops    Other    Area um2
+   ================================ ======== ======== ======== ======== ======== ========
+   Sampler and crossbar             740      6,480    1,070    1,141    8,596    1,356
+   Fetch unit and fill path         900      2,500    580      2,391    5,779    1,294
+   Sampler-offset FIFO              6,144    4,000    2,640    5,376    2,819    1,962
+   Weight store                     2,432    1,500    1,040    2,544    976      878
+   Bounding-box unit                1,200    2,500    740      1,426    3,475    746
+   Sequencer                        600      2,000    420      1,124    2,376    532
+   Stream FIFO and output           1,184    950      520      1,274    863      478
+   Configuration                    500      1,000    270      296      680      149
+   Four columns with requantizers   3,872    10,960   2,840    4,234    15,084   2,900
+   Clock gates                               151      40                816      226
+   Total                            17,572   32,041   10,150   19,806   41,464   10,522
+   ================================ ======== ======== ======== ======== ======== ========
+
+Registers, macros and the clock gates of the RTL wrappers are assigned to a
+unit by their instance names. The other 40,640 cells of the netlist carry no
+unit in their names. Each of them takes the unit of the nearest named cell,
+counted in cells along its connections in either direction, and at equal
+distance the cells that it feeds come before those that drive it. Of these
+cells 2,155 lay at equal distance from two or more units. The read
+multiplexers of the two storage rows thus count with their storage, and logic
+between two units counts with the nearer one. The split by unit is therefore
+approximate. The halo buffer has no registers of its own and counts with the
+sampler. The reset synchronizers and the clock multiplexer count with the
+configuration, the partial-sum unit and the requantizer with the columns, and
+the 128-bit write register of the weight store with the weight store. All
+clock gates are in the last row.
+
+The netlist holds 61,270 cells, 23% more than the 49,613 of the estimate, in
+4% more area. With its flops counted as scan flops it takes 11,977 um2, 18%
+more than the estimate. Most of the difference lies in five rows.
+
+* The fetch unit holds 2,391 flops against 900. The read tag FIFO, a 128-bit
+  response and a 128-bit delivery register, the four 64-bit neighbour
+  registers of a single read and twenty 28-bit address and base registers of
+  the request streams take 1,888 of them. Its other cells more than doubled.
+* The four columns come within 2% of the estimated area but in 38% more
+  cells. Synthesis built the multipliers and adder trees from smaller cells
+  than the estimate assumed, 0.110 um2 on average against 0.13 um2.
+* The sampler holds 1,141 flops against 740. Among them are the bypass
+  registers of a single read (256) and the result of the interpolation in y,
+  which is registered in carry-save form (320).
+* The sequencer holds 1,124 flops against 600. The box result that it keeps
+  for the tile's remaining passes takes 289 of them, and the running and next
+  jobs 231.
+* Synthesis inferred 620 clock gates from load enables, beside the 196 of
+  the RTL wrappers, where the estimate planned 151.
+
+The sampler-offset FIFO, the logic of the weight store and the configuration
+came in under the estimate.
+
+Table 13 follows the cells from the synthesized netlist to the layout. The
+estimate of about 48,000 cells as placed left out every cell that the flow
+adds. A cell counts as from synthesis when its instance name is in the
+netlist, and each added cell is classed by its name.
+
+.. table:: Table 13. Cells that the flow changes and adds
+
+   ============================================== ============ =============
+   ..                                             Run 04 layout
+   ---------------------------------------------- --------------------------
+   Class                                          Cells        Area um2
+   ============================================== ============ =============
+   Synthesized netlist, RTL 67836a7               61,270       10,521.9
+   Synthesized cells removed                      -260         -31.0
+   Flops swapped for scan flops (19,800)                       +1,454.8
+   Clock gates resized (816)                                   +270.5
+   Other synthesized cells resized                             +19.3
+   Tie cells, one per tied pin                    +320         +14.0
+   Repair buffers                                 +3,918       +332.5
+   Port buffers                                   +289         +22.7
+   Clock-tree buffers                             +1,166       +194.4
+   Hold buffers                                   +8,352       +656.2
+   Lockup latches and scan-out gates              +19          +2.0
+   Standard cells as placed                       75,074       13,457.3
+   Taps and boundary cells, not counted           5,107        148.9
+   Fillers and decaps, not counted                97,091       12,764.9
+   SRAM macros, LEF area                          10           6,086.1
+   Utilization of the core                        56.7%
+   ============================================== ============ =============
+
+Hold buffers are the largest addition, 11% of the placed cells. In the run 04
+layout 6,006 of them came with the clock tree and 2,346 after it. Their chains
+end at 7,176 pins, and 6,149 of those are scan inputs. Most hold buffers
+therefore lengthen the short links between neighbouring flops of the scan
+chains. The scan swap adds 1,455 um2, because SDFHx1 is 25% larger than
+DFFHQNx1. Utilization counts the cells, taps and macros over the core. It is
+52.4% at the floorplan and 56.7% in the routed layout of run 04.
+
+The macros take 8 x 702.24 + 2 x 234.08 = 6,086 um2 (``fakeram_256x64`` is
+16.72 x 42.0 um, ``fakeregfile_64x64`` 8.36 x 28.0 um). At 53% starting
+utilization the estimate gave a core of (10,150 + 6,086) / 0.53 = 30,630 um2,
+about 214 x 143 um in a 3:2 rectangle (estimate). The core as built is
+228.204 x 152.28 um (Section 8.2).
 
 8.2 Floorplan
 -------------
 
-The floorplan follows the data flow from the north edge to the east edge, as
-drawn below.
+The floorplan follows the data flow from the north edge to the east edge. The
+die is 232.524 x 156.6 um (36,413 um2, 1.485:1), and the core is
+228.204 x 152.28 um (34,751 um2), 2.16 um inside the die on every side. The
+core was sized for 53% utilization at the floorplan from an earlier synthesis
+with 10,675 um2 of cells, and the frozen RTL fills 52.4% of it (Section 8.1).
+The drawing gives the floorplan of the run 04 layout.
 
 ::
 
                north: axi_* pins, core_clk, core_rst_n
-   +---------------------------------------------------------------------+
-   |  fetch unit, sampler-offset FIFO, weight store, bounding-box unit   |
-   |                                                                     |
- w | [A00 FN] chL [A01 N][A10 FN] chR [A11 N]  sampler  MAC array  [P0]  |  requantizer  e
- e | [B00 FN] chL [B01 N][B10 FN] chR [B11 N]  lanes    COLUMNS    [P1]  |  stream FIFO  a
- s |                                                   columns           |               s
- t |  configuration, crossings                                           |               t
-   +---------------------------------------------------------------------+
+   +--------------------------------------------------------------------------+
+   |  sequencer, bounding-box unit             fetch unit, offset FIFO        |
+   |  (fetch band, 41 um)                                                     |
+ w | [A00 FN] chL [A01 N][A10 FN] chR [A11 N]              [P0] requantizer   |  e
+ e | [B00 FN] chL [B01 N][B10 FN] chR [B11 N]  MAC array   [P1] stream FIFO   |  a
+ s |                                                                          |  s
+ t |  sampler lanes (24 um band)                                              |  t
+   +--------------------------------------------------------------------------+
     west: ahb_*, irq, scan_*, fabric_clk, fabric_rst_n        east: axis_*
 
-The eight halo macros stand in four columns of two. The top row is copy A and
-the bottom row copy B. The macro pins lie on the left edge on M4, and each pair
-of columns faces a vertical channel, the left macro mirrored (FN) and the right
-one upright (N). Channel chL serves the even-row banks and chR the odd-row
-banks. Each channel selects the copy and swaps the column parity, and the
-row-parity swap sits between the two channels at the sampler's input. Fill data
-enter the channels from the fetch band above. The macros block M1 to M4 only,
-and the channel outputs cross the macros on M5 to M7 toward the sampler.
+The eight halo macros stand in four columns of two, 12.0 um from the west edge
+of the core. Copy A forms the top row and copy B the bottom row. The macro pins
+lie on the left edge on M4, and each pair of columns faces a vertical channel,
+the left macro mirrored (FN) and the right one upright (N). Channel chL serves
+the even-row banks and chR the odd-row banks. Each channel selects the copy
+and swaps the column parity, and the row-parity swap sits between the two
+channels at the sampler's input. Both channels are 18.38 um wide between the
+macros, which leaves 14.38 um of rows inside the 2 um macro halos. That is
+wider than the 14 um below which a row piece beside a macro gets no taps. The
+two middle columns stand 3.96 um apart and the two copies 3.36 um apart, with
+no rows between them. The halo array spans 107.6 x 87.4 um. Soft blockages
+5 um deep keep the placer out of the four channel mouths. The macros block M1
+to M4 only, and the channel outputs cross the macros on M5 to M7 toward the
+sampler.
 
-About 260 vertical wires run in each channel (128 bits of fill data and the
-copy-select pairs). A channel then needs about 10 to 15 um on M3, M5 and M7,
-including room for about five hold buffers per macro input (estimate). The
-halo array is then about 100 um wide and 90 um high with 2 um macro halos.
-The two partial-sum macros (P0, P1) stand between the MAC array and the
-requantizer with their pins facing west. Soft blockages keep the placer out of
-the channel mouths. The pins are placed by edge (DCE Integration Notes,
-Section 4).
+The channels were sized for about 260 vertical wires each (128 bits of fill
+data and the copy-select pairs) and about five hold buffers per macro input
+(estimate). In the run 04 layout 287 chains of hold buffers end at macro
+inputs.
+
+The fetch band above the halo array is 41.2 um high and the band below it
+23.8 um. The two partial-sum macros (P0 and P1) stand 25.0 um from the east
+edge of the core with their pins facing west, toward the MAC array. Rows stop
+2 um short of every macro. Taps stand 25 um apart in a checkerboard, so that
+every cell lies within the kit's 30 um of a tap. Table 14 gives the origin (the
+lower left corner) and the orientation of each macro in the run 04 layout.
+
+.. table:: Table 14. Macro placement, run 04 layout
+
+   ====== ======================================= ==================== ===========
+   Macro  Instance                                Origin (um)          Orientation
+   ====== ======================================= ==================== ===========
+   A00    ``u_halo.g_copy[0].g_bank[0]``          14.148, 71.280       FN
+   A01    ``u_halo.g_copy[0].g_bank[1]``          49.248, 71.280       N
+   A10    ``u_halo.g_copy[0].g_bank[2]``          69.930, 71.280       FN
+   A11    ``u_halo.g_copy[0].g_bank[3]``          105.030, 71.280      N
+   B00    ``u_halo.g_copy[1].g_bank[0]``          14.148, 25.920       FN
+   B01    ``u_halo.g_copy[1].g_bank[1]``          49.248, 25.920       N
+   B10    ``u_halo.g_copy[1].g_bank[2]``          69.930, 25.920       FN
+   B11    ``u_halo.g_copy[1].g_bank[3]``          105.030, 25.920      N
+   P0     ``u_psum.g_macro[0]``                   196.992, 71.280      N
+   P1     ``u_psum.g_macro[1]``                   196.992, 41.040      N
+   ====== ======================================= ==================== ===========
+
+The placer put the fetch unit and its FIFO north-east of the halo array, above
+the MAC array, rather than across the whole fetch band. The bounding-box unit
+and the sequencer sit above the halo array, and the sampler lanes below it and
+in channel chR. The requantizer lies around the partial-sum macros and the
+stream FIFO in the band east of them. The README picture of the run 04 layout
+shows this placement.
+
+The pins are placed by edge (DCE Integration Notes, Section 4). In the run 04
+layout the AXI pins lie on M5 along the north edge from x = 0.8 to 158.2 um.
+``core_clk`` sits at the middle of that edge (x = 115.8 um), with
+``core_rst_n`` 0.96 um east of it. The stream pins lie on M4 along the east
+edge from y = 83.5 to 120.2 um, and the west pins on M4 from y = 0.8 to
+149.4 um. The south edge has no pins.
 
 8.3 Power grid and IR drop
 --------------------------
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M8 and
-M9 straps. The M9 straps are the block's supply pins. The SRAM supply pins are
-horizontal M4 stripes across each macro, and they join the grid through an M5
-and M6 macro grid.
+Signals are routed on M2 to M7 from their M1 pins, and no signal wire lies
+above M7 (sign-off routing, run 06). The grid has M1 and M2 rails and straps on
+M5, M6, M8 and M9, and the M9 straps are the block's supply pins. In the run 04
+layout they run north to south over the whole core, 10 for VDD and 11 for
+VSS.
+Table 15 gives the straps. Pitch is that of one VDD and VSS pair, and spacing
+lies between the two straps of a pair.
+
+.. table:: Table 15. Power grid, run 04 layout
+
+   ====== ========== ========= ========= ========= ==============================================
+   Layer  Direction  Width um  Pitch um  Spacing   Use
+                                         um
+   ====== ========== ========= ========= ========= ==============================================
+   M1, M2 horizontal 0.018     0.54                rails along the rows
+   M5     vertical   0.12      5.4       0.072     core straps, 2.7 um pitch over halo macros and
+                                                   1.35 um over partial-sum macros
+   M6     horizontal 0.288     5.4       0.096     core straps, and macro straps on the same tracks
+   M8     horizontal 1.6       10.8      3.8       straps in the gaps between the M6 pairs
+   M9     vertical   1.6       21.6      9.2       block supply pins
+   ====== ========== ========= ========= ========= ==============================================
+
+The SRAM supply pins are horizontal M4 rails across each macro. Each macro has
+a grid of its own, whose M5 straps reach the rails and whose M6 straps lie on
+the core grid's M6 tracks, so that no M6 pair of a macro falls under an M8
+strap. A partial-sum macro draws twice the power of a halo macro on a third of
+its area, and its M5 straps are therefore twice as dense. Stacked vias join M5
+to M8. The M8 straps alternate between ground and power from one gap to the
+next, and every row then has both nets on M8 within 5.4 um.
 
 The static drop must stay within 3% of 0.63 V, 18.9 mV per rail at SS. This
 limit belongs to the block alone, because the block is flat and is one level.
 In the sign-off power model the macros draw their stated 19 mW
-(8 x 2.0 + 2 x 1.5) plus the clock energy of their Liberty, 1.345 pJ per edge or
-2.87 mW per clocked pin, 34.4 mW for twelve clock pins. With the 12.8 mW of
-Table 10 the block draws about 66 mW, about 105 mA at 0.63 V (estimate). About
-80% of that current enters the halo array and the partial-sum macros, and the
-strap density over them sets the drop.
+(8 x 2.0 + 2 x 1.5) plus the clock energy of their Liberty, 1.345 pJ per edge
+or 2.87 mW per clocked pin, 34.4 mW for twelve clock pins. Before synthesis
+the block was estimated at about 66 mW, about 105 mA at 0.63 V (estimate),
+with the 12.8 mW of Table 10 for the standard cells. Sign-off's power check
+gives 81.7 mW at full load, 54.9 mW of it in the macros (run 06 on the run 04
+layout), which is about 130 mA. The standard cells draw 26.8 mW (power-ratio
+script, run 04 layout), about twice the estimate of Table 10. The worst static
+drop is 11.1 mV (1.77%) on VDD and 10.5 mV (1.67%) on VSS (sign-off ir,
+run 06). In run 04 both worst points lay at the partial-sum macros.
 
 8.4 Clock tree
 --------------
 
 The ``core_clk`` pin sits at the middle of the north edge. The tree is
-designed, not stock. It has a central root, clock wires on M5 to M7 with a
-double-width rule, LVT or SLVT clock buffers, and clock gates as leaves beside
-their registers. The macro clock pins (25 fF each) hang on the register tree,
-and the macros are clocked together with the flops that drive and capture them.
-The target is 300 ps of insertion at SS, 50 ps inside the 350 ps cap. The same
-300 ps bounds the clock derate of Table 7.
+designed, not stock. It has a central root, a BUFx16f at (112.2, 115.6) um in
+the run 04 layout, and LVT clock buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f).
+Sinks are clustered in groups of up to 24 within 40 um, and the tree builder
+keeps skew within 30 ps. Clock gates are leaves beside their registers. Clock
+nets are routed on M5 to M7, and trunk nets get twice the width and spacing
+there. Leaf nets keep the default rule, because they end on M1 pins among the
+registers. In the run 04 layout the tree builder added 1,154 buffers, 67 in
+the trunks and 1,087 at the leaves, with a BUFx16f root on each clock. The
+816 clock gates of Table 12 form the gated branches.
+
+The twelve SRAM clock pins (25 fF each) leave the tree before it is built and
+join the ungated register tree afterwards, each through a BUFx12f of its own.
+Each buffer hangs on the net, driven from within 60 um of the pin, whose
+arrival plus the branch delay (45 ps and 0.5 ps per um) comes nearest the mean
+register arrival. The macros are then clocked together with the flops that
+drive and capture them.
+
+The target is 300 ps of insertion at SS, 50 ps inside the 350 ps cap. Table 16
+gives the insertion delay of the run 04 layout from the insertion-delay script,
+with parasitics extracted from the routed layout and without derates.
+
+.. table:: Table 16. Core clock insertion delay in ps, run 04 layout
+
+   ========= ================================ ================================
+   Corner    Register pins (19,525)           Macro pins (12)
+   ========= ================================ ================================
+   SS        225.0 to 263.0, mean 239.4       172.8 to 251.1, mean 226.0
+   TT        163.8 to 194.1, mean 175.3       128.3 to 185.2, mean 166.7
+   FF        128.9 to 155.2, mean 139.6       103.0 to 147.9, mean 133.2
+   ========= ================================ ================================
+
+The latest pin arrives at 263.0 ps at SS, 37 ps inside the target and 87 ps
+inside the cap, so the clock derate of Table 7, taken at 300 ps, covers the
+built tree. Sign-off's clock check on the same layout (run 06) gives a mean
+core-clock arrival of 237.6 ps at SS, 38.8 ps of skew and 24.5 ps of port
+skew, and a mean fabric-clock arrival of 146.4 ps at SS.
 
 9 Targets
 =========
 
-Table 13 lists each target and what measures it.
+Table 17 lists each target and what measures it.
 
-.. table:: Table 13. Targets
+.. table:: Table 17. Targets
 
    ============================= ============================================ ==============================
    Target                        Value                                        Measured by
@@ -862,5 +1056,5 @@ Table 13 lists each target and what measures it.
                                  standard cells
    Gated flops                   at least 90%                                 project script
    Throughput                    ``pass_cycles`` at most 576                  workload run
-   Size                          about 48,000 cells as placed, ten macros     placement report
+   Size                          about 48,000 cells as placed, ten macros     cell-budget script
    ============================= ============================================ ==============================

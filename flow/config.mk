@@ -93,10 +93,14 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 
-# Up to routing, hold keeps 15 ps in hand: the 4 to 6 ps that a block loses
-# once it is timed flat in the NPU top, and the error of estimated wires.
-# The ECO, on extracted wires, keeps 6 ps.
-export HOLD_SLACK_MARGIN = 15
+# Hold margin. Sign-off must leave 6 ps at FF on top of the 8 ps
+# uncertainty, since the block loses 4 to 6 ps when it is timed flat in the
+# NPU top. On the run 04 layout the router's own extraction read the worst
+# FF hold 1.6 ps better than sign-off (13.1 against 11.5 ps), so the routed
+# ECO keeps 8 ps. Global-route estimates read up to 3.6 ps better than the
+# extracted wires (a 15 ps target ended at 11.4 ps once routed), so up to
+# routing the flow keeps 12 ps.
+export HOLD_SLACK_MARGIN = 12
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

@@ -52,13 +52,13 @@ report_state "routed, before the ECO" $reports/5_4_eco_before.rpt
 # Repair
 # ----------------------------------------------------------------------------
 
-# The hold target is 6 ps, the most that the block loses when it is timed
-# flat in the NPU top. Up to routing the flow keeps 15 ps, which also covers
-# the error of estimated wires, but these parasitics are extracted.
+# The hold target is 8 ps: the 6 ps that the block must keep for flat
+# timing in the NPU top, and the 1.6 ps by which this extraction read the
+# worst FF hold better than sign-off on the run 04 layout.
 remove_fillers
 
 repair_design -verbose
-repair_timing -setup_margin 0 -hold_margin 6 -verbose
+repair_timing -setup_margin 0 -hold_margin 8 -verbose
 
 detailed_placement
 check_placement -verbose

@@ -41,6 +41,31 @@ proc clock_domain {net} {
     return $domain
 }
 
+# The clock gate that drives a flop's clock pin before the tree is built, or
+# the clock root for a flop without one
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock net [$net getName] of [$inst getName] has no driver"
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -77,7 +102,7 @@ dict for {name second} $partner_of {
     dict set seconds [$second getName] 1
 }
 
-# Each unit is {x y domain flops}.
+# Each unit is {x y domain flops gate}.
 set units {}
 foreach inst $flops {
     set name [$inst getName]
@@ -91,7 +116,7 @@ foreach inst $flops {
         error "flop $name has no clock from core_clk or the clock multiplexer"
     }
     lassign [center $inst] x y
-    lappend units [list $x $y $domain $members]
+    lappend units [list $x $y $domain $members [clock_gate_of $inst]]
 }
 
 # ----------------------------------------------------------------------------
@@ -119,29 +144,56 @@ foreach unit $units {
 }
 lappend bands $band
 
-# Columns 4 um wide, walked up and down in turn
-set column_width [expr {4 * $dbu}]
-
-proc serpentine {units column_width westward} {
-    set columns [dict create]
+# Within a band the flops are walked gate by gate. Two flops under one clock
+# gate share their clock path down to that gate, so the timer's OCV derate
+# reaches only the short leaf branch that they do not share. Across two
+# gates it reaches every buffer below the branch point, and at FF that
+# pessimism alone made half of such links miss hold by up to 15 ps while the
+# nominal arrivals differed by 5 ps or less. Each gate's flops are therefore
+# kept together, the gates are taken in the order of their mean x, and each
+# gate's flops are walked nearest first from where the last gate ended, so
+# that a chain passes to the next gate between neighbours.
+proc gate_walk {units start westward} {
+    set groups [dict create]
     foreach unit $units {
-        dict lappend columns [expr {[lindex $unit 0] / $column_width}] $unit
+        dict lappend groups [lindex $unit 4] $unit
     }
-    set keys [lsort -integer [dict keys $columns]]
-    if {$westward} {
-        set keys [lreverse $keys]
-    }
-    set path {}
-    set upward 1
-    foreach key $keys {
-        set column [lsort -integer -index 1 [dict get $columns $key]]
-        if {!$upward} {
-            set column [lreverse $column]
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach unit $members {
+            incr sum [lindex $unit 0]
         }
-        lappend path {*}$column
-        set upward [expr {!$upward}]
+        lappend keyed [list [expr {$sum / [llength $members]}] $gate]
     }
-    return $path
+    set keyed [lsort -integer -index 0 $keyed]
+    if {$westward} {
+        set keyed [lreverse $keyed]
+    }
+
+    lassign $start x y
+    set path {}
+    foreach item $keyed {
+        set rest [dict get $groups [lindex $item 1]]
+        while {[llength $rest] > 0} {
+            set best 0
+            set best_distance -1
+            set index 0
+            foreach unit $rest {
+                set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set unit [lindex $rest $best]
+            set rest [lreplace $rest $best $best]
+            lappend path $unit
+            lassign $unit x y
+        }
+    }
+    return [list $path [list $x $y]]
 }
 
 # ----------------------------------------------------------------------------
@@ -205,17 +257,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    set order [serpentine $fabric_units $column_width 0]
+    set walk_point [list [[$block getCoreArea] xMin] $middle]
+    lassign [gate_walk $fabric_units $walk_point 0] order walk_point
     set fabric_length 0
     foreach unit $order {
         incr fabric_length [llength [lindex $unit 3]]
     }
-    lappend order {*}[serpentine $lower $column_width 0] {*}[serpentine $upper $column_width 1]
+    lassign [gate_walk $lower $walk_point 0] path walk_point
+    lappend order {*}$path
+    lassign [gate_walk $upper $walk_point 1] path walk_point
+    lappend order {*}$path
 
     set elements {}
+    set gate_changes 0
+    set last_gate ""
     foreach unit $order {
         lappend elements {*}[lindex $unit 3]
+        if {$last_gate ne "" && [lindex $unit 4] ne $last_gate} {
+            incr gate_changes
+        }
+        set last_gate [lindex $unit 4]
     }
+    puts "chain $chain: [llength $elements] flops, $gate_changes links between clock gates"
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set previous_net [$scan_in getNet]

@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/eqcheck.mk
 include checks/checks.mk
+include checks/budget.mk
 
 .PHONY: all test ci model-test cases-check bench xcheck signoff-function \
         signoff-early signoff-placed floorplan-check layout-counts signoff clean

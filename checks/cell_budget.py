@@ -93,6 +93,8 @@ CLASSES = [
     ("repair", "Repair buffers", "flow",
      lambda name, master, synthesized: synthesized is None
      and re.fullmatch(r"(rebuffer|load_slew)\d+", name) is not None),
+    ("remap", "Logic remapped by repair", "flow",
+     lambda name, master, synthesized: synthesized is None and re.fullmatch(r"remap\d+", name) is not None),
     ("ports", "Port buffers", "flow",
      lambda name, master, synthesized: synthesized is None
      and re.fullmatch(r"(input|output)\d+", name) is not None),

@@ -14,7 +14,7 @@ LAYOUT_LATEST  ?= $(call first_layout,6_final.def 5_route.def 4_cts.def 3_place.
 LAYOUT_TREE    ?= $(call first_layout,6_final.def 5_route.def 4_cts.def)
 CHAIN_REPORT   ?= $(CHECKS_REPORTS)/scan_chains.rpt
 
-.PHONY: checks power-ratios insertion-delay scan-flush
+.PHONY: checks power-ratios insertion-delay scan-flush hold-links
 
 checks: power-ratios insertion-delay scan-flush
 
@@ -29,3 +29,9 @@ insertion-delay:
 scan-flush:
 	python3 checks/scan_flush.py $(or $(LAYOUT_LATEST),$(CHECKS_RESULTS)/6_final.def) $(CHAIN_REPORT) \
 		--build $(CHECKS_BUILD)/scan --threads $(CHECKS_THREADS)
+
+# Hold buffers by the pin they pad, and the clock gates and arrivals on each
+# scan link, at FF in shift mode. A report for the run records, not a target.
+hold-links:
+	python3 checks/hold_links.py $(or $(LAYOUT_LATEST),$(CHECKS_RESULTS)/6_final.def) \
+		--build $(CHECKS_BUILD)/hold --threads $(CHECKS_THREADS)

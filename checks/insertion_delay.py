@@ -84,7 +84,7 @@ def main():
         for match in re.finditer(r"^LATENCY \S+ (\w+) (\d+)(?: (\S+) (\S+) (\S+))?$", text, re.M):
             group, count = match.group(1), int(match.group(2))
             latency[group] = (count, *(float(value) for value in match.groups()[2:])) if count else (0,)
-        if status != 0 or tree is None or "all" not in latency or "registers" not in latency:
+        if status != 0 or tree is None or any(group not in latency for group in ("all", "registers", "fabric")):
             failures += fail(f"{corner}: timer session ended with status {status}, see {log_file}")
             continue
 
@@ -96,6 +96,9 @@ def main():
         if latency.get("macros", (0,))[0] == 0:
             failures += fail(f"{corner}: no macro clock pin on core_clk")
             continue
+        if latency["fabric"][0] == 0:
+            failures += fail(f"{corner}: no register clock pin on fabric_clk")
+            continue
 
         count, low, high, mean = latency["all"]
         verdict = "PASS" if high <= LIMIT_PS else "FAIL"
@@ -105,7 +108,11 @@ def main():
             print(f"{verdict if group == 'all' else '    '} insertion_delay {corner:2s} {group:9s} "
                   f"sinks {sinks:6d}  min {group_low:6.1f} ps  max {group_high:6.1f} ps  "
                   f"mean {group_mean:6.1f} ps")
-        print(f"     insertion_delay {corner:2s} tree      buffers {buffers}, limit {LIMIT_PS:.0f} ps")
+        sinks, group_low, group_high, group_mean = latency["fabric"]
+        print(f"     insertion_delay {corner:2s} {'fabric':9s} "
+              f"sinks {sinks:6d}  min {group_low:6.1f} ps  max {group_high:6.1f} ps  "
+              f"mean {group_mean:6.1f} ps  (fabric_clk, no limit)")
+        print(f"     insertion_delay {corner:2s} tree      buffers {buffers}, limit {LIMIT_PS:.0f} ps on core_clk")
 
     if failures:
         print(f"FAIL insertion_delay: {failures} of {len(arguments.corners)} corners")

@@ -45,6 +45,14 @@ if {[llength $registers] == 0} {
   exit 1
 }
 
+# The AHB-Lite registers of the fabric domain, reported for the top level's
+# own balance with its fabric clock
+set fabric [all_registers -clock fabric_clk -clock_pins]
+if {[llength $fabric] == 0} {
+  puts "FAIL insertion_delay: no register is clocked by fabric_clk"
+  exit 1
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree structure
 # ----------------------------------------------------------------------------
@@ -104,7 +112,7 @@ proc net_buffered {net} {
 
 set unbuffered 0
 set example ""
-foreach pin [concat $registers $macros] {
+foreach pin [concat $registers $macros $fabric] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm == "NULL" || $iterm == "" || [$iterm getNet] == "NULL"} {
     puts "FAIL insertion_delay: clock pin [get_full_name $pin] not found in the layout"
@@ -146,4 +154,5 @@ proc latency_line {corner group pins} {
 latency_line $corner registers $registers
 latency_line $corner macros $macros
 latency_line $corner all [concat $registers $macros]
+latency_line $corner fabric $fabric
 exit 0

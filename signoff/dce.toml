@@ -150,3 +150,48 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 [[retimed]]
 registers = ["u_mac.*"]
 reason    = "synthesis recodes the carry-save partial sums of the multipliers"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Four-state power-on check
+[[fault]]
+name    = "stream_valid_reset"
+patch   = "tests/faults/stream_valid_reset.patch"
+command = "make xcheck"
+says    = "axis_tvalid is unknown"
+
+# Floorplan check. It is run directly, because make floorplan-check would
+# first rerun the placement in the copy.
+[[fault]]
+name    = "halo_macro_turned"
+build   = "python3 tests/faults/damage_def.py halo_macro_turned build/flow/orfs/results/asap7/dce/base/3_place.def"
+command = "python3 flow/check_floorplan.py build/flow/orfs/results/asap7/dce/base/3_place.def flow/config.mk"
+says    = "FAIL  macro orientation and order"
+needs   = ["build/flow/orfs/results/asap7/dce/base/3_place.def",
+           "build/flow/orfs/results/asap7/dce/base/2_floorplan.def"]
+
+# Layout counts
+[[fault]]
+name    = "mac_gates_bypassed"
+build   = "python3 tests/faults/damage_def.py mac_gates_bypassed build/flow/orfs/results/asap7/dce/base/6_final.def"
+command = "make layout-counts"
+says    = "FAIL  gated flops"
+needs   = ["build/flow/orfs/results/asap7/dce/base/6_final.def"]
+
+# Insertion delay
+[[fault]]
+name    = "gated_branch_collapsed"
+build   = "python3 tests/faults/damage_def.py gated_branch_collapsed build/flow/orfs/results/asap7/dce/base/6_final.def"
+command = "make insertion-delay CHECKS_THREADS=3"
+says    = "FAIL insertion_delay SS all"
+needs   = ["build/flow/orfs/results/asap7/dce/base/6_final.def"]
+
+# Scan flush
+[[fault]]
+name    = "chain_link_skipped"
+build   = "python3 tests/faults/damage_def.py chain_link_skipped build/flow/orfs/results/asap7/dce/base/6_final.def"
+command = "make scan-flush CHECKS_THREADS=3"
+says    = "FAIL scan_flush chain"
+needs   = ["build/flow/orfs/results/asap7/dce/base/6_final.def"]

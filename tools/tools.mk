@@ -120,12 +120,15 @@ gds: final
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF abstract, one Liberty timing view per corner, netlist, parasitics
-# and both modes' constraints, in build/flow/views. Each corner's view is
-# written by flow/views.tcl in a session of its own, with only that corner's
-# libraries loaded, from the functional constraints without set_driving_cell.
+# GDS, LEF abstract, one Liberty timing view per corner, netlist, parasitics,
+# both modes' constraints, and per corner and mode the same constraints with
+# every port budget resolved to a number, in build/flow/views. Each corner and
+# mode is written by flow/views.tcl in a session of its own, with only that
+# corner's libraries loaded. The timing view comes from the functional
+# session, from the functional constraints without set_driving_cell.
 VIEWS_DIR     := $(FLOW_BUILD)/views
 VIEWS_CORNERS := slow typical fast
+VIEWS_MODES   := func shift
 
 .PHONY: views
 views: final
@@ -133,11 +136,15 @@ views: final
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_DIR)/dce_views.sdc
 	for corner in $(VIEWS_CORNERS); do \
-		$(ORFS_MAKE) run CORNERS=$$corner \
-			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_VIEWS)' \
-			VIEWS_DIR=$(VIEWS_DIR) \
-			RUN_SCRIPT=$(TOOLS_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			|| exit 1; \
+		for mode in $(VIEWS_MODES); do \
+			$(ORFS_MAKE) run CORNERS=$$corner VIEW_MODE=$$mode \
+				TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_VIEWS)' \
+				VIEWS_DIR=$(VIEWS_DIR) \
+				RUN_SCRIPT=$(TOOLS_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner \
+				|| exit 1; \
+			test -s $(VIEWS_DIR)/dce_$${mode}_handoff_$$corner.sdc \
+				|| { echo "no stand-alone $$mode constraints for $$corner"; exit 1; }; \
+		done; \
 		test -s $(VIEWS_DIR)/dce_$$corner.lib || { echo "no timing view for $$corner"; exit 1; }; \
 	done
 	test -s $(VIEWS_DIR)/dce.lef || { echo "no LEF abstract"; exit 1; }

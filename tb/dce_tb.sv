@@ -459,6 +459,127 @@ module dce_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Issued samples
+  // --------------------------------------------------------------------------
+
+  // A pass issues 576 samples, quadrant by quadrant, tap by tap, pixel by
+  // pixel (DCE Specification, Section 2.1), and a job issues nothing before
+  // the previous job has sent its last beat. Counting the samples seen at
+  // the issue gate since the last completion or core reset therefore gives
+  // each one its pass and slot, and with them the columns, lanes and final
+  // flag against which the stage gates are judged (Section 7.1).
+  localparam int PassSlots = 576;
+
+  int       core_resets      = 0;
+  int       tracked_resets   = 0;
+  int       tracked_done     = 0;
+  int       tracked_job      = -1;
+  longint   tracked_samples  = 0;
+  longint   tracked_limit    = 0;
+  int       tracked_pass     = 0;
+  int       tracked_slot     = 0;
+  bit       tracked_last     = 1'b0;
+  bit [7:0] tracked_columns  = '0;
+  bit [7:0] tracked_lanes    = '0;
+  int       pass_starts_seen = 0;
+
+  // Column group and channel group of the pass, in the loop order tile,
+  // column group, channel group
+  function automatic void enter_pass();
+    int groups       = jobs[tracked_job].groups;
+    int group        = tracked_pass % groups;
+    int column_group = tracked_pass / groups % jobs[tracked_job].column_groups;
+    int columns      = int'(jobs[tracked_job].channels[23:16]) + 1 - 4 * column_group;
+    int lanes        = int'(jobs[tracked_job].channels[4:0]) + 1 - 8 * group;
+    for (int c = 0; c < 8; c++) begin
+      tracked_columns[c] = c < 4 && c < columns;
+      tracked_lanes[c]   = c < lanes;
+    end
+    tracked_last = group == groups - 1;
+  endfunction
+
+  function automatic void track_issue(longint cycle);
+    // the job that the stream owes next
+    if (tracked_job < 0) begin
+      if (sink.jobs.size() == 0) begin
+        fail($sformatf("sample issued in cycle %0d while no job is owed on the stream", cycle));
+        return;
+      end
+      tracked_job   = sink.jobs[0].job;
+      tracked_limit = longint'(jobs[tracked_job].passes) * PassSlots;
+      tracked_pass  = 0;
+      tracked_slot  = 0;
+      enter_pass();
+    end
+    if (tracked_samples >= tracked_limit) begin
+      fail($sformatf("sample issued in cycle %0d beyond the %0d passes of job %0d",
+                     cycle, jobs[tracked_job].passes, tracked_job));
+      return;
+    end
+
+    record_issue(cycle, tracked_pass * PassSlots + tracked_slot,
+                 tracked_last && tracked_slot % 144 >= 128, tracked_columns, tracked_lanes);
+    tracked_samples++;
+    tracked_slot++;
+    if (tracked_slot == PassSlots && tracked_samples < tracked_limit) begin
+      tracked_pass++;
+      tracked_slot = 0;
+      enter_pass();
+    end
+  endfunction
+
+  // A pass start seen at the partial-sum macros is slot 0 of a pass.
+  function automatic void check_pass_start(longint cycle);
+    int index = int'(cycle & (IssueHistory - 1));
+    if (issue_cycle[index] != cycle)
+      fail($sformatf("pass start read at the partial-sum macros in cycle %0d, with no sample at the issue gate",
+                     cycle));
+    else if (issue_slot[index] % PassSlots != 0)
+      fail($sformatf("pass start read at the partial-sum macros in cycle %0d, which the issue count makes slot %0d",
+                     cycle, issue_slot[index] % PassSlots));
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_in_reset) begin
+      core_quiet      = 0;
+      core_reset_held = core_reset_held < 1000 ? core_reset_held + 1 : core_reset_held;
+    end else begin
+      core_quiet      = core_quiet < 1000 ? core_quiet + 1 : core_quiet;
+      core_reset_held = 0;
+    end
+
+    // A core reset or a completion starts the count again. A completed job
+    // must have issued all its passes.
+    if (core_resets != tracked_resets) begin
+      tracked_resets  = core_resets;
+      tracked_done    = sink.completed;
+      tracked_job     = -1;
+      tracked_samples = 0;
+    end else if (sink.completed != tracked_done) begin
+      if (issue_gate && tracked_job != sink.last_job)
+        fail($sformatf("job %0d completed without a sample seen at the issue gate", sink.last_job));
+      else if (issue_gate && tracked_samples != tracked_limit)
+        fail($sformatf("job %0d completed after %0d samples at the issue gate, its %0d passes hold %0d",
+                       tracked_job, tracked_samples, jobs[tracked_job].passes, tracked_limit));
+      tracked_done    = sink.completed;
+      tracked_job     = -1;
+      tracked_samples = 0;
+    end
+
+    // samples first, then the stages that look back at them
+    foreach (gates_passed[g])
+      if (gate_role[gates_passed[g]] == RoleIssue)
+        track_issue(gates_cycle);
+    judge_gates();
+
+    while (pass_starts_seen < pass_start_cycle.size()) begin
+      if (issue_gate && core_settled())
+        check_pass_start(pass_start_cycle[pass_starts_seen]);
+      pass_starts_seen++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Register access
   // --------------------------------------------------------------------------
 
@@ -718,6 +839,9 @@ module dce_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
+    core_quiet = 0;
+    core_resets++;
+    gates_passed.delete();
     sink.abandon_all();
     reads_seen.delete();
     psum_flush();
@@ -780,6 +904,20 @@ module dce_tb;
       fail($sformatf("stream ended with %0d beats of job %0d still missing",
                      sink.jobs[0].beats - sink.received, sink.jobs[0].job));
     psum_check_pending(WriteBackLimit);
+
+    // A run whose jobs left the gate checks idle has not checked them. Only
+    // a netlist, recognised by the gates that synthesis added, may leave the
+    // issue gate to a cell that these models do not cover.
+    note($sformatf("clock gates: %0d cells, %0d added by synthesis, %0d stage edges judged, %0d edges judged in core reset",
+                   gate_count, gates_added, stage_edges_judged, reset_edges_judged));
+    if (!issue_gate && gates_added == 0)
+      fail("the issue gate (u_psum.stage0_gate) is not among the modelled clock-gate cells");
+    else if (!issue_gate)
+      note("the issue gate is a cell of the netlist without a model here, so no stage gate was judged");
+    else if (sink.completed != 0 && stage_edges_judged == 0)
+      fail("jobs completed, but no stage gate edge was judged");
+    if (reset_edges_judged == 0 && gate_count > gates_added)
+      fail("no clock gate edge was judged in core reset");
     if (failures == 0)
       $display("BENCH PASS");
     else

@@ -1,6 +1,54 @@
 // ============================================================================
-// icg_asap7.sv : clock-gate cell models for simulation
+// icg_asap7.sv : clock-gate cell models with gating checks
 // ============================================================================
+
+// ----------------------------------------------------------------------------
+// Gating rules
+// ----------------------------------------------------------------------------
+
+// Each cell model holds one of these. The gate's role follows from the cell's
+// instance name (dce_tb_pkg::classify_gate).
+module icg_rules (
+  input logic CLK,
+  input logic enable_latched
+);
+
+  import dce_tb_pkg::*;
+
+  int gate;
+  bit core_gate;
+  bit judged;
+
+  // %m names the initial block's scope, so the path is cut after the cell.
+  initial begin
+    string path = $sformatf("%m");
+    gate = register_gate(path.substr(0, find(path, ".rules") - 1), core_gate, judged);
+  end
+
+  // Core gates are open in reset (DCE Specification, Section 6.2), and
+  // otherwise pass only the edges of the samples that need them.
+  always @(posedge CLK) begin
+    if (core_gate && core_reset_seen()) begin
+      if (enable_latched)
+        reset_edges_judged++;
+      else
+        gates_shut.push_back(gate);
+    end
+    if (enable_latched) begin
+      if (gates_closed)
+        gates_idle.push_back(gate);
+      if (judged && issue_gate && core_settled()) begin
+        gates_passed.push_back(gate);
+        gates_cycle = core_cycle;
+      end
+    end
+  end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Cells
+// ----------------------------------------------------------------------------
 
 module ICGx1_ASAP7_75t_L (
   output logic GCLK,
@@ -17,9 +65,10 @@ module ICGx1_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
-  always @(posedge CLK)
-    if (dce_tb_pkg::gates_closed && enable_latched)
-      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+  icg_rules rules (
+    .CLK            (CLK),
+    .enable_latched (enable_latched)
+  );
 
 endmodule
 
@@ -38,9 +87,10 @@ module ICGx2_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
-  always @(posedge CLK)
-    if (dce_tb_pkg::gates_closed && enable_latched)
-      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+  icg_rules rules (
+    .CLK            (CLK),
+    .enable_latched (enable_latched)
+  );
 
 endmodule
 
@@ -59,9 +109,10 @@ module ICGx3_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
-  always @(posedge CLK)
-    if (dce_tb_pkg::gates_closed && enable_latched)
-      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+  icg_rules rules (
+    .CLK            (CLK),
+    .enable_latched (enable_latched)
+  );
 
 endmodule
 
@@ -80,9 +131,10 @@ module ICGx4_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
-  always @(posedge CLK)
-    if (dce_tb_pkg::gates_closed && enable_latched)
-      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+  icg_rules rules (
+    .CLK            (CLK),
+    .enable_latched (enable_latched)
+  );
 
 endmodule
 
@@ -101,8 +153,9 @@ module ICGx5_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
-  always @(posedge CLK)
-    if (dce_tb_pkg::gates_closed && enable_latched)
-      dce_tb_pkg::fail($sformatf("%m passes a clock edge in the idle window"));
+  icg_rules rules (
+    .CLK            (CLK),
+    .enable_latched (enable_latched)
+  );
 
 endmodule

@@ -6,16 +6,16 @@ dce,bench_idle_start_ns,23853
 dce,bench_partial_end_ns,22373
 dce,bench_partial_start_ns,21834
 dce,bench_pass_cycles,576
-dce,cell_area_um2,13457.3
+dce,cell_area_um2,12777.2
 dce,core_area_um2,34750.9
 dce,die_area_um2,36413.3
 dce,excepted_endpoints,496
 dce,exceptions,11
-dce,hold_slack_ns,0.011474
+dce,hold_slack_ns,0.011984
 dce,max_delays_ns,0.938
 dce,period_ns,0.938
-dce,power_mw,81.7492
-dce,setup_slack_ns,0.045351
+dce,power_mw,80.878
+dce,setup_slack_ns,0.031804
 dce,synth_cells,61270
 dce,timed_endpoints,102813
-dce,wire_length_um,459924
+dce,wire_length_um,442194

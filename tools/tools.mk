@@ -140,6 +140,7 @@ views: final
 			$(ORFS_MAKE) run CORNERS=$$corner VIEW_MODE=$$mode \
 				TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_VIEWS)' \
 				VIEWS_DIR=$(VIEWS_DIR) \
+				VIEWS_TOOL_TCL=$(TOOLS_ROOT)/tools/views_settings.tcl \
 				RUN_SCRIPT=$(TOOLS_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner \
 				|| exit 1; \
 			test -s $(VIEWS_DIR)/dce_$${mode}_handoff_$$corner.sdc \

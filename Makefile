@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/eqcheck.mk
 include checks/checks.mk
 include checks/budget.mk
+include checks/handoff.mk
 
 .PHONY: all test ci model-test cases-check bench xcheck signoff-function \
         signoff-early signoff-placed floorplan-check layout-counts signoff clean
@@ -59,16 +60,19 @@ floorplan-check: place
 layout-counts:
 	$(PYTHON) checks/layout_counts.py $(ORFS_RESULTS)/6_final.def
 
-# Every level from a clean checkout to GDS, the hand-off views, the whole
-# sign-off run and the project's own checks. Each step runs even when an
+# Every level from a clean checkout to GDS, the hand-off views and their
+# checks, the whole sign-off run and the project's own checks.
+# SIGNOFF_FLAGS=--release applies the release bars. Each step runs even when an
 # earlier one fails, so one run shows every miss; the target fails if any
 # step failed.
 signoff: final
 	status=0; \
 	$(MAKE) views || status=1; \
-	$(SIGNOFF) --out $(BUILD)/signoff/dce || status=1; \
+	$(MAKE) handoff-checks || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce || status=1; \
 	$(MAKE) layout-counts || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) cell-budget || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) eqcheck || status=1; \
 	exit $$status

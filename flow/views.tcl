@@ -26,6 +26,12 @@ if {![dict exists $mode_sdc $view_mode]} {
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Timer settings that only the layout tool knows come from the tool include.
+if {[info exists ::env(VIEWS_TOOL_TCL)] && $::env(VIEWS_TOOL_TCL) ne ""} {
+    source $::env(VIEWS_TOOL_TCL)
+}
+
 set spef_file $::env(RESULTS_DIR)/6_final.spef
 
 # ----------------------------------------------------------------------------

@@ -43,9 +43,9 @@ lists the main figures.
    Output columns                 ``COLUMNS`` = 4 (3 to 5 allowed)
    Throughput                     576 cycles per pass for boxes up to 16x16 pixels
    Throughput figure              ``FIGURE pass_cycles N`` from the workload run
-   Standard cells                 about 48,000 as placed
+   Standard cells                 61,270 synthesized, 69,800 as placed (run 08)
    SRAM macros                    8 ``fakeram_256x64``, 2 ``fakeregfile_64x64``
-   Core                           about 214 x 143 um (estimate, Section 8.1)
+   Core                           228.204 x 152.28 um, die 232.524 x 156.6 um
    ============================== ============================================
 
 2 Operation
@@ -611,8 +611,15 @@ Interface Specification, Section 6.
 In ``shift`` mode ``scan_mode`` is high and ``core_clk`` runs at 100 MHz.
 ``dce_clock_mux`` gives the fabric-domain flops ``core_clk`` while
 ``scan_mode`` is high, which puts all chains on one clock. There are 8 chains
-of near-equal length, about 2,200 flops each, stitched by placement. The SDFH
-flops have only an inverted output, and chains may invert. The test enable of
+of 2,475 flops each, stitched after the first global placement. Each chain
+runs through a horizontal band of the core, and within the band it takes the
+flops of one clock gate after another, so that neighbours in a chain share
+their clock path down to the gate. A link between two gates loses about 10 ps
+of hold at FF to the 5% clock derate on the branches that the two do not
+share, and such links were 12,004 of 19,518 when the chains followed placement
+alone (run 04) and 1,585 in run 08. The fabric-domain flops lead three chains
+and are followed by one lockup latch each. The SDFH flops have only an
+inverted output, and chains may invert. The test enable of
 the clock gates is ``scan_en``. The reset synchronizers are the only non-scan
 flops, and ``scan_mode`` bypasses them.
 
@@ -727,11 +734,12 @@ synchronizers run in idle.
 8.1 Cells and area
 ------------------
 
-The block is synthesized from the frozen RTL (commit 67836a7) and laid out by
-the flow of commit ec5e935 (run 04). Sign-off run 06 (commit 7d284f6) passed on
-that layout. The measured figures of this section come from the cell-budget
-script (``checks/cell_budget.py``) on the synthesized netlist and the run 04
-DEFs. It takes cell areas from the kit's Liberty for the netlist and from its
+The block is synthesized from the frozen RTL (commit 67836a7). It was first
+laid out by the flow of commit ec5e935 (run 04, signed off by run 06), and
+then by the flow of commit 5e92659 with the scan order of Section 6.3 (run 08,
+signed off by run 08). The measured figures of this section come from the
+cell-budget script (``checks/cell_budget.py``) on the synthesized netlist and
+the DEFs of those layouts. It takes cell areas from the kit's Liberty for the netlist and from its
 LEF for the layout.
 
 Table 11 gives the storage that sets most of the flop count, as estimated and
@@ -827,36 +835,39 @@ netlist, and each added cell is classed by its name.
 
 .. table:: Table 13. Cells that the flow changes and adds
 
-   ============================================== ============ =============
-   ..                                             Run 04 layout
-   ---------------------------------------------- --------------------------
-   Class                                          Cells        Area um2
-   ============================================== ============ =============
-   Synthesized netlist, RTL 67836a7               61,270       10,521.9
-   Synthesized cells removed                      -260         -31.0
-   Flops swapped for scan flops (19,800)                       +1,454.8
-   Clock gates resized (816)                                   +270.5
-   Other synthesized cells resized                             +19.3
-   Tie cells, one per tied pin                    +320         +14.0
-   Repair buffers                                 +3,918       +332.5
-   Port buffers                                   +289         +22.7
-   Clock-tree buffers                             +1,166       +194.4
-   Hold buffers                                   +8,352       +656.2
-   Lockup latches and scan-out gates              +19          +2.0
-   Standard cells as placed                       75,074       13,457.3
-   Taps and boundary cells, not counted           5,107        148.9
-   Fillers and decaps, not counted                97,091       12,764.9
-   SRAM macros, LEF area                          10           6,086.1
-   Utilization of the core                        56.7%
-   ============================================== ============ =============
+   ======================================== ========= ========== ========= ==========
+   Class                                    Run 04    Run 04     Run 08    Run 08
+                                            cells     um2        cells     um2
+   ======================================== ========= ========== ========= ==========
+   Synthesized netlist, RTL 67836a7         61,270    10,521.9   61,270    10,521.9
+   Synthesized cells removed                -260      -31.0      -455      -42.8
+   Flops swapped for scan flops (19,800)              +1,454.8             +1,449.8
+   Clock gates resized (816)                          +270.5               +100.3
+   Other synthesized cells resized                    +19.3                +12.6
+   Tie cells, one per tied pin              +320      +14.0      +320      +14.0
+   Repair buffers                           +3,918    +332.5     +4,801    +341.1
+   Logic remapped by repair                 0         0.0        +60       +5.7
+   Port buffers                             +289      +22.7      +289      +23.2
+   Clock-tree buffers                       +1,166    +194.4     +854      +140.2
+   Hold buffers                             +8,352    +656.2     +2,642    +209.2
+   Lockup latches and scan-out gates        +19       +2.0       +19       +2.0
+   Standard cells as placed                 75,074    13,457.3   69,800    12,777.2
+   Taps and boundary cells, not counted     5,107     148.9      5,107     148.9
+   Fillers and decaps, not counted          97,091    12,764.9   96,217    13,445.0
+   SRAM macros, LEF area                    10        6,086.1    10        6,086.1
+   Utilization of the core                  56.7%                54.7%
+   ======================================== ========= ========== ========= ==========
 
-Hold buffers are the largest addition, 11% of the placed cells. In the run 04
-layout 6,006 of them came with the clock tree and 2,346 after it. Their chains
-end at 7,176 pins, and 6,149 of those are scan inputs. Most hold buffers
-therefore lengthen the short links between neighbouring flops of the scan
-chains. The scan swap adds 1,455 um2, because SDFHx1 is 25% larger than
-DFFHQNx1. Utilization counts the cells, taps and macros over the core. It is
-52.4% at the floorplan and 56.7% in the routed layout of run 04.
+Hold buffers were the largest addition in the run 04 layout, 11% of the
+placed cells. There 6,006 of them came with the clock tree and 2,346 after it,
+and 6,954 of them padded scan inputs, where the chains passed between flops
+under different clock gates. The run 08 layout orders each chain gate by gate
+(Section 6.3) and keeps hold margins derived from sign-off. It has 2,642 hold
+buffers, 749 of them on scan inputs. The scan swap adds about 1,450 um2,
+because SDFHx1 is 25% larger than DFFHQNx1. Utilization counts the cells, taps
+and macros over the core. It is 52.4% at the floorplan and 54.7% in the routed
+layout of run 08 (56.7% in run 04). The figures of both layouts come from
+``make cell-budget``.
 
 The macros take 8 x 702.24 + 2 x 234.08 = 6,086 um2 (``fakeram_256x64`` is
 16.72 x 42.0 um, ``fakeregfile_64x64`` 8.36 x 28.0 um). At 53% starting
@@ -872,7 +883,7 @@ die is 232.524 x 156.6 um (36,413 um2, 1.485:1), and the core is
 228.204 x 152.28 um (34,751 um2), 2.16 um inside the die on every side. The
 core was sized for 53% utilization at the floorplan from an earlier synthesis
 with 10,675 um2 of cells, and the frozen RTL fills 52.4% of it (Section 8.1).
-The drawing gives the floorplan of the run 04 layout.
+The drawing gives the floorplan of the run 04 and run 08 layouts.
 
 ::
 
@@ -904,17 +915,18 @@ sampler.
 
 The channels were sized for about 260 vertical wires each (128 bits of fill
 data and the copy-select pairs) and about five hold buffers per macro input
-(estimate). In the run 04 layout 287 chains of hold buffers end at macro
-inputs.
+(estimate). In the run 08 layout 313 chains of hold buffers end at macro
+inputs (287 in run 04).
 
 The fetch band above the halo array is 41.2 um high and the band below it
 23.8 um. The two partial-sum macros (P0 and P1) stand 25.0 um from the east
 edge of the core with their pins facing west, toward the MAC array. Rows stop
 2 um short of every macro. Taps stand 25 um apart in a checkerboard, so that
 every cell lies within the kit's 30 um of a tap. Table 14 gives the origin (the
-lower left corner) and the orientation of each macro in the run 04 layout.
+lower left corner) and the orientation of each macro. The macro, pin and grid
+scripts did not change between the run 04 and run 08 layouts.
 
-.. table:: Table 14. Macro placement, run 04 layout
+.. table:: Table 14. Macro placement, runs 04 and 08
 
    ====== ======================================= ==================== ===========
    Macro  Instance                                Origin (um)          Orientation
@@ -935,11 +947,11 @@ The placer put the fetch unit and its FIFO north-east of the halo array, above
 the MAC array, rather than across the whole fetch band. The bounding-box unit
 and the sequencer sit above the halo array, and the sampler lanes below it and
 in channel chR. The requantizer lies around the partial-sum macros and the
-stream FIFO in the band east of them. The README picture of the run 04 layout
+stream FIFO in the band east of them. The README picture of the run 08 layout
 shows this placement.
 
 The pins are placed by edge (DCE Integration Notes, Section 4). In the run 04
-layout the AXI pins lie on M5 along the north edge from x = 0.8 to 158.2 um.
+and run 08 layouts the AXI pins lie on M5 along the north edge from x = 0.8 to 158.2 um.
 ``core_clk`` sits at the middle of that edge (x = 115.8 um), with
 ``core_rst_n`` 0.96 um east of it. The stream pins lie on M4 along the east
 edge from y = 83.5 to 120.2 um, and the west pins on M4 from y = 0.8 to
@@ -949,14 +961,14 @@ edge from y = 83.5 to 120.2 um, and the west pins on M4 from y = 0.8 to
 --------------------------
 
 Signals are routed on M2 to M7 from their M1 pins, and no signal wire lies
-above M7 (sign-off routing, run 06). The grid has M1 and M2 rails and straps on
+above M7 (sign-off routing, runs 06 and 08). The grid has M1 and M2 rails and straps on
 M5, M6, M8 and M9, and the M9 straps are the block's supply pins. In the run 04
-layout they run north to south over the whole core, 10 for VDD and 11 for
+and run 08 layouts they run north to south over the whole core, 10 for VDD and 11 for
 VSS.
 Table 15 gives the straps. Pitch is that of one VDD and VSS pair, and spacing
 lies between the two straps of a pair.
 
-.. table:: Table 15. Power grid, run 04 layout
+.. table:: Table 15. Power grid, runs 04 and 08
 
    ====== ========== ========= ========= ========= ==============================================
    Layer  Direction  Width um  Pitch um  Spacing   Use
@@ -985,25 +997,26 @@ In the sign-off power model the macros draw their stated 19 mW
 or 2.87 mW per clocked pin, 34.4 mW for twelve clock pins. Before synthesis
 the block was estimated at about 66 mW, about 105 mA at 0.63 V (estimate),
 with the 12.8 mW of Table 10 for the standard cells. Sign-off's power check
-gives 81.7 mW at full load, 54.9 mW of it in the macros (run 06 on the run 04
-layout), which is about 130 mA. The standard cells draw 26.8 mW (power-ratio
-script, run 04 layout), about twice the estimate of Table 10. The worst static
-drop is 11.1 mV (1.77%) on VDD and 10.5 mV (1.67%) on VSS (sign-off ir,
-run 06). In run 04 both worst points lay at the partial-sum macros.
+gives 80.9 mW at full load, 54.9 mW of it in the macros (run 08), which is
+about 128 mA. The standard cells draw 25.9 mW (power-ratio script, run 08
+layout), about twice the estimate of Table 10. The worst static drop is
+11.3 mV (1.79%) on VDD, at a clock gate among the halo macros, and 10.5 mV
+(1.67%) on VSS, at partial-sum macro P0 (sign-off ir, run 08).
 
 8.4 Clock tree
 --------------
 
 The ``core_clk`` pin sits at the middle of the north edge. The tree is
-designed, not stock. It has a central root, a BUFx16f at (112.2, 115.6) um in
-the run 04 layout, and LVT clock buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f).
+designed, not stock. It has a central root, a BUFx16f at (99.1, 92.6) um in
+the run 08 layout, and LVT clock buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f).
 Sinks are clustered in groups of up to 24 within 40 um, and the tree builder
 keeps skew within 30 ps. Clock gates are leaves beside their registers. Clock
 nets are routed on M5 to M7, and trunk nets get twice the width and spacing
 there. Leaf nets keep the default rule, because they end on M1 pins among the
-registers. In the run 04 layout the tree builder added 1,154 buffers, 67 in
-the trunks and 1,087 at the leaves, with a BUFx16f root on each clock. The
-816 clock gates of Table 12 form the gated branches.
+registers. In the run 08 layout the tree builder added 842 buffers, 41 in
+the trunks and 801 at the leaves, with a BUFx16f root on each clock (1,154 in
+run 04, whose chains did not keep each gate's flops together in placement).
+The 816 clock gates of Table 12 form the gated branches.
 
 The twelve SRAM clock pins (25 fF each) leave the tree before it is built and
 join the ungated register tree afterwards, each through a BUFx12f of its own.
@@ -1013,24 +1026,24 @@ register arrival. The macros are then clocked together with the flops that
 drive and capture them.
 
 The target is 300 ps of insertion at SS, 50 ps inside the 350 ps cap. Table 16
-gives the insertion delay of the run 04 layout from the insertion-delay script,
+gives the insertion delay of the run 08 layout from the insertion-delay script,
 with parasitics extracted from the routed layout and without derates.
 
-.. table:: Table 16. Core clock insertion delay in ps, run 04 layout
+.. table:: Table 16. Clock insertion delay in ps, run 08 layout
 
-   ========= ================================ ================================
-   Corner    Register pins (19,525)           Macro pins (12)
-   ========= ================================ ================================
-   SS        225.0 to 263.0, mean 239.4       172.8 to 251.1, mean 226.0
-   TT        163.8 to 194.1, mean 175.3       128.3 to 185.2, mean 166.7
-   FF        128.9 to 155.2, mean 139.6       103.0 to 147.9, mean 133.2
-   ========= ================================ ================================
+   ======= ============================ ============================ ============================
+   Corner  core_clk registers (19,525)  core_clk macros (12)         fabric_clk registers (284)
+   ======= ============================ ============================ ============================
+   SS      231.1 to 263.8, mean 243.3   228.1 to 294.9, mean 236.8   136.8 to 147.2, mean 145.1
+   TT      169.3 to 191.6, mean 177.7   166.0 to 214.3, mean 173.5   100.0 to 109.8, mean 106.8
+   FF      131.5 to 150.5, mean 140.9   130.9 to 168.4, mean 137.7   79.6 to 89.4, mean 86.1
+   ======= ============================ ============================ ============================
 
-The latest pin arrives at 263.0 ps at SS, 37 ps inside the target and 87 ps
-inside the cap, so the clock derate of Table 7, taken at 300 ps, covers the
-built tree. Sign-off's clock check on the same layout (run 06) gives a mean
-core-clock arrival of 237.6 ps at SS, 38.8 ps of skew and 24.5 ps of port
-skew, and a mean fabric-clock arrival of 146.4 ps at SS.
+The latest pin, a partial-sum macro, arrives at 294.9 ps at SS, 5 ps inside
+the target and 55 ps inside the cap, so the clock derate of Table 7, taken at
+300 ps, covers the built tree. Sign-off's clock check on the same layout (run
+08) gives a mean core-clock arrival of 241.4 ps at SS, 35.9 ps of skew and
+23.1 ps of port skew, and a mean fabric-clock arrival of 141.2 ps at SS.
 
 9 Targets
 =========

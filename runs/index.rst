@@ -26,6 +26,7 @@ of each run that decided something is in this folder under the run's number.
    04   ec5e935 whole sign-off     +45.4        0            +11.5     5 edges    0     13,457
    06   7d284f6 whole sign-off     +45.4        0            +11.5     --         0     13,457
    07   5adaa01 make signoff       +45.4        0            +11.5     5 edges    0     13,457
+   08   5e92659 whole sign-off     +31.8        0            +12.0     7 edges    0     12,777
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -49,3 +50,11 @@ Run 07 is one ``make signoff`` in a clean checkout of commit 5adaa01. It
 rebuilt the layout of run 04 bit for bit (same final DEF and netlist), wrote
 the hand-off views, ended in SIGNOFF PASS, and passed the own checks, the
 four-state check and the equivalence check.
+
+Run 08 is the layout of the frozen RTL through the flow of commit 5e92659,
+whose scan chains take each clock gate's flops together and whose hold
+margins are derived from run 04's differences against sign-off, and the whole
+sign-off run on it with ``--record``. Hold buffers fell from 8,352 to 2,642.
+Its overflow is seven M6 gcell edges after global routing, at most one track
+each over the adjusted capacity, with no violation after detailed routing.
+Record: ``05_scan_order.rst``.

@@ -48,21 +48,21 @@ outside the block, measured from that mean arrival.
 The block is timed with a BUFx4 cell driving each input and a 10 fF load on
 each output. Table 2 gives the insertion delay of the routed block at every
 register and macro clock pin, from parasitics extracted from the routed
-layout and without the 5% derates (run 04, ``checks/insertion_delay.py``).
-The register pins alone arrive within 38 ps of each other at SS (225.0 to
-263.0 ps). The earliest pins are those of the SRAM macros, which hang on
-the tree apart from the registers. The fabric clock's tree is shorter, with a
-mean of 141 ps at SS (run 02).
+layout and without the 5% derates (run 08 layout, ``make insertion-delay``).
+The register pins alone arrive within 33 ps of each other at SS (231.1 to
+263.8 ps). The SRAM macros hang on the tree apart from the registers, and
+the latest of them arrives at 294.9 ps. The fabric clock's tree is shorter,
+with the figures of Table 2.
 
-.. table:: Table 2. Core clock insertion delay, routed block
+.. table:: Table 2. Clock insertion delay in ps of the routed block, minimum / mean / maximum
 
-   ========== ================ ================ ================
-   Corner     Minimum          Mean             Maximum
-   ========== ================ ================ ================
-   SS         172.8 ps         239.4 ps         263.0 ps
-   TT         128.3 ps         175.3 ps         194.1 ps
-   FF         103.0 ps         139.6 ps         155.2 ps
-   ========== ================ ================ ================
+   ======= ===================== ===================== =====================
+   Corner  core_clk registers    core_clk macros       fabric_clk registers
+   ======= ===================== ===================== =====================
+   SS      231.1 / 243.3 / 263.8 228.1 / 236.8 / 294.9 136.8 / 145.1 / 147.2
+   TT      169.3 / 177.7 / 191.6 166.0 / 173.5 / 214.3 100.0 / 106.8 / 109.8
+   FF      131.5 / 140.9 / 150.5 130.9 / 137.7 / 168.4 79.6 / 86.1 / 89.4
+   ======= ===================== ===================== =====================
 
 3 Resets
 ========
@@ -172,11 +172,12 @@ The block's static IR-drop limit is 3% per rail at SS, 18.9 mV at 0.63 V. The
 block is flat and one level, so this limit covers only the drop from its M9
 pins to its cells. The NPU top must budget its own drop from the bumps to these
 pins on top of it, and the two together must fit the chip's supply budget. The
-block draws about 105 mA at full load in the sign-off power model (estimate,
-DCE Specification, Section 8.3). Most of it enters the halo array in the
+block draws 80.9 mW, about 128 mA, at full load in the sign-off power model
+(run 08, an estimate since the macro views are typical only). Most of it enters the halo array in the
 western half of the block. Table 5 gives the drop that the sign-off run
-measured on the routed block (run 04), with each macro's stated power added
-to its Liberty power. Both worst points lie at the partial-sum macros. The
+measured on the routed block (run 08), with each macro's stated power added
+to its Liberty power. The worst VDD point lies at a clock gate among the halo
+macros and the worst VSS point at a partial-sum macro. The
 macro figures rest on typical-only views and are estimates.
 
 .. table:: Table 5. Static IR drop of the routed block at SS
@@ -184,7 +185,7 @@ macro figures rest on typical-only views and are estimates.
    ============== ================
    Rail           Worst drop
    ============== ================
-   VDD            1.77% (11.1 mV)
+   VDD            1.79% (11.3 mV)
    VSS            1.67% (10.5 mV)
    ============== ================
 
@@ -199,7 +200,7 @@ fabric-domain flops take ``core_clk``, ``fabric_clk`` is not used, and
 ``core_rst_n`` and ``fabric_rst_n`` bypass their synchronizers, which are the
 only flops outside the chains. The scan flops have only an inverted output,
 and a chain can invert its data. Table 6 gives the length and polarity of
-each chain as stitched (run 04). Chains 3, 4 and 5 begin with the
+each chain as stitched (run 08). Chains 3, 4 and 5 begin with the
 fabric-domain flops (102, 104 and 71 of them), each followed by one lockup
 latch that is not counted as a flop.
 
@@ -230,8 +231,12 @@ routed database of the same build. Table 7 lists them.
    ``dce_fast.lib``             Liberty timing view at FF
    ``dce.v``                    routed netlist
    ``dce.spef``                 parasitics extracted from the routed layout
-   ``dce_func.sdc``             functional constraints
-   ``dce_shift.sdc``            scan-shift constraints
+   ``dce_func.sdc``             functional constraints, as the block is signed off
+   ``dce_shift.sdc``            scan-shift constraints, as the block is signed off
+   ``dce_func_handoff_*.sdc``   functional constraints that stand alone, one per
+                                corner (slow, typical, fast)
+   ``dce_shift_handoff_*.sdc``  scan-shift constraints that stand alone, one per
+                                corner
    ============================ ==================================================
 
 Each Liberty view is written with only its own corner loaded, so that no
@@ -241,13 +246,33 @@ drivers then count once, at the top, and not also inside every arc from a
 clock port. The views carry the propagated clock tree, and their
 clock-to-output and setup times include the insertion delay of Table 2. The
 block is characterized in functional mode only. Scan is timed at the top from
-the netlist and ``dce_shift.sdc``.
+the netlist and the shift constraints. The views are written with each input
+of a gate timed on its own, as OpenSTA times them.
+
+``dce_func.sdc`` and ``dce_shift.sdc`` count each port budget from the clock
+arrival at a register near the mean, which a helper of the sign-off
+installation finds on the built tree. The hand-off constraints give the same
+budgets as numbers, with the insertion delay that each assumes written beside
+it, so that a timer without that helper reads them. The reference register's
+arrival differs by corner, so there is one file per corner and mode. In each
+of them every port is timed as in the committed constraints, within 0.49 ps
+(``make handoff-sdc-check``, run 08 layout).
+
+A top-level check wraps the block in registers at every AXI4, AXI4-Stream,
+AHB-Lite and interrupt port, clocked at the block's mean insertion and with
+the budgets of Table 1 outside. Timed through the Liberty views and through
+the routed netlist with its parasitics, every port's slack agrees within
+0.4 ps at SS and FF, setup and hold (``make handoff-top-check``, run 08
+layout). The views carry no derate, so the top applies its own 5% OCV to
+them. ``make handoff-lef-check`` compares the LEF abstract with the routed
+DEF: outline, every pin's side, layer and shape, and the M9 supply pins.
 
 9 Hand-off figures
 ==================
 
-The figures of Table 8 come from the routed block of run 04 and go to the
-NPU top together with its views.
+The figures of Table 8 come from the routed block of run 08 and go to the
+NPU top together with its views. The DCE Hand-off Note gives them on one
+page.
 
 .. table:: Table 8. Hand-off figures
 
@@ -256,8 +281,8 @@ NPU top together with its views.
    ============================================ ================
    Core clock insertion delay per corner        Table 2
    Static IR drop per rail                      Table 5
-   Idle power, share of full load               7.7% (limit 15%)
-   Partial-load power, share of full load       71.0% (limit 75%)
+   Idle power, share of full load               8.5% (limit 15%)
+   Partial-load power, share of full load       71.4% (limit 75%)
    Share of flops behind clock gates            99.6%
-   Standard cells and area as placed            75,074 cells, 13,457 um2
+   Standard cells and area as placed            69,800 cells, 12,777 um2
    ============================================ ================

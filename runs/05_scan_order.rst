@@ -171,8 +171,8 @@ commit 5e92659 does not yet hold the checks of Section 6.
 On the run 08 layout: the power ratios pass (idle 8.5%, partial 71.4%), the
 insertion delay passes at every corner (Table 1, TT maximum 214.3 ps, FF
 maximum 168.4 ps), the layout counts pass (SLVT 5.4% of 69,800 cells, 99.6%
-of flops gated), and ``make eqcheck`` proved the placed netlist equal to the
-RTL. The hand-off views of this layout, written at commit d9f5b77, pass the
+of flops gated), the scan flush shifts all 8 chains of 2,475 flops without a
+mismatch, and ``make eqcheck`` proved the placed netlist equal to the RTL. The hand-off views of this layout, written at commit d9f5b77, pass the
 three hand-off checks: the LEF abstract matches the DEF, the stand-alone
 constraints time every port within 0.49 ps of the committed ones, and every
 port's slack through the Liberty views lies within 0.4 ps of the routed

@@ -539,6 +539,47 @@ module dce_tb;
                      cycle, issue_slot[index] % PassSlots));
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Weight store writes
+  // --------------------------------------------------------------------------
+
+  // Read beats return in request order on one ID, so each beat of a weight
+  // read is known by its address: entry k and beat b of a tap record, or
+  // the parameter beat that belongs to entry 8 (DCE Interface Specification,
+  // Section 4.4). Only the store gates of that entry and beat may open for
+  // it (DCE Specification, Section 7.1).
+  longint read_words[$];
+
+  // Seen at the falling edge, taken at the next rising edge
+  function automatic void watch_weight_reads();
+    if (!core_rst_n)
+      return;
+    if (axi_arvalid && axi_arready)
+      for (int b = 0; b <= int'(axi_arlen); b++)
+        read_words.push_back((longint'(axi_araddr) >> 4) + b);
+    if (axi_rvalid && axi_rready && read_words.size() != 0)
+      weight_word(read_words.pop_front());
+  endfunction
+
+  function automatic void weight_word(longint word);
+    int     j;
+    longint record_bytes;
+    longint offset;
+
+    if (sink.jobs.size() == 0)
+      return;
+    j            = sink.jobs[0].job;
+    record_bytes = (9 * jobs[j].groups * 2 + 1) * 16;
+    offset       = word * 16 - jobs[j].weight_base;
+    if (offset < 0 || offset >= record_bytes * jobs[j].column_groups)
+      return;
+    offset = offset % record_bytes;
+    if (offset < 9 * jobs[j].groups * 32)
+      weight_beat_read(int'(offset / 32 % 9), int'(offset / 16 % 2));
+    else
+      weight_beat_read(8, -1);
+  endfunction
+
   always @(negedge core_clk) begin
     if (core_in_reset) begin
       core_quiet      = 0;
@@ -556,6 +597,7 @@ module dce_tb;
       tracked_job     = -1;
       tracked_samples = 0;
     end else if (sink.completed != tracked_done) begin
+      check_weights_written(sink.last_job);
       if (issue_gate && tracked_job != sink.last_job)
         fail($sformatf("job %0d completed without a sample seen at the issue gate", sink.last_job));
       else if (issue_gate && tracked_samples != tracked_limit)
@@ -566,10 +608,11 @@ module dce_tb;
       tracked_samples = 0;
     end
 
-    // samples first, then the stages that look back at them
+    // samples and read beats first, then the gates that look back at them
     foreach (gates_passed[g])
       if (gate_role[gates_passed[g]] == RoleIssue)
         track_issue(gates_cycle);
+    watch_weight_reads();
     judge_gates();
 
     while (pass_starts_seen < pass_start_cycle.size()) begin
@@ -842,6 +885,8 @@ module dce_tb;
     core_quiet = 0;
     core_resets++;
     gates_passed.delete();
+    read_words.delete();
+    forget_weight_beats();
     sink.abandon_all();
     reads_seen.delete();
     psum_flush();
@@ -905,18 +950,21 @@ module dce_tb;
                      sink.jobs[0].beats - sink.received, sink.jobs[0].job));
     psum_check_pending(WriteBackLimit);
 
-    // A run whose jobs left the gate checks idle has not checked them. Only
-    // a netlist, recognised by the gates that synthesis added, may leave the
-    // issue gate to a cell that these models do not cover.
-    note($sformatf("clock gates: %0d cells, %0d added by synthesis, %0d stage edges judged, %0d edges judged in core reset",
-                   gate_count, gates_added, stage_edges_judged, reset_edges_judged));
-    if (!issue_gate && gates_added == 0)
+    // A run whose jobs left the gate checks idle has not checked them. The
+    // RTL takes every clock-gate cell from tb/models. A netlist run may take
+    // them all from the kit's models, and then no gating rule is judged, or
+    // leave only some here, recognised by the gates that synthesis added.
+    note($sformatf("clock gates: %0d cells, %0d added by synthesis, %0d stage edges, %0d weight store edges and %0d edges in core reset judged",
+                   gate_count, gates_added, stage_edges_judged, weight_edges_judged, reset_edges_judged));
+    if (gate_count == 0)
+      note("no clock-gate cell has the model of tb/models, so the gating rules were not judged");
+    else if (!issue_gate && gates_added == 0)
       fail("the issue gate (u_psum.stage0_gate) is not among the modelled clock-gate cells");
     else if (!issue_gate)
-      note("the issue gate is a cell of the netlist without a model here, so no stage gate was judged");
-    else if (sink.completed != 0 && stage_edges_judged == 0)
-      fail("jobs completed, but no stage gate edge was judged");
-    if (reset_edges_judged == 0 && gate_count > gates_added)
+      note("the issue gate is a netlist cell without the model of tb/models, so no stage gate was judged");
+    else if (sink.completed != 0 && (stage_edges_judged == 0 || weight_edges_judged == 0))
+      fail("jobs completed, but no stage or weight store gate edge was judged");
+    if (gate_count > gates_added && reset_edges_judged == 0)
       fail("no clock gate edge was judged in core reset");
     if (failures == 0)
       $display("BENCH PASS");

@@ -126,12 +126,14 @@ package dce_tb_pkg;
     RoleNone,
     RoleIssue,
     RoleStage,
-    RoleStreamEntry
+    RoleStreamEntry,
+    RoleWeightBeat
   } gate_role_t;
 
   // A stage gate passes the edge given by its pipeline stage (DCE
   // Specification, Table 4) of a sample issued that many edges earlier, and
-  // only when that sample needs its column or lane.
+  // only when that sample needs its column or lane. A weight store gate
+  // belongs to one beat of one entry, beat -1 being the parameters.
   typedef struct {
     gate_domain_t domain;
     gate_role_t   role;
@@ -139,6 +141,8 @@ package dce_tb_pkg;
     int           column;
     int           lane;
     bit           final_only;
+    int           entry;
+    int           beat;
     string        label;
   } gate_rule_t;
 
@@ -172,6 +176,8 @@ package dce_tb_pkg;
     rule.column     = -1;
     rule.lane       = -1;
     rule.final_only = 1'b0;
+    rule.entry      = -1;
+    rule.beat       = -1;
     rule.label      = path;
 
     // wrapper instance name, without the bench and the drive-strength block
@@ -193,6 +199,19 @@ package dce_tb_pkg;
       rule.role       = RoleStreamEntry;
       rule.stage_edge = 14;
       rule.final_only = 1'b1;
+      return rule;
+    end
+
+    // weight store entries and the parameters of entry 8
+    if (find(rule.label, "u_mac.g_entry[") == 0) begin
+      rule.role  = RoleWeightBeat;
+      rule.entry = index_after(rule.label, "g_entry");
+      rule.beat  = index_after(rule.label, "g_beat");
+      return rule;
+    end
+    if (find(rule.label, "u_mac.g_param[") == 0) begin
+      rule.role  = RoleWeightBeat;
+      rule.entry = 8;
       return rule;
     end
 
@@ -307,7 +326,12 @@ package dce_tb_pkg;
   int         gate_column [MaxGates];
   int         gate_lane   [MaxGates];
   bit         gate_final  [MaxGates];
+  int         gate_entry  [MaxGates];
+  int         gate_beat   [MaxGates];
   string      gate_label  [MaxGates];
+
+  // Read beats of each weight store gate not yet written
+  int         weight_pending [MaxGates];
 
   longint     gates_cycle = -1;
   int         gates_passed[$];
@@ -315,8 +339,9 @@ package dce_tb_pkg;
   int         gates_idle[$];
 
   // What the checks saw, for the end of the run
-  longint     stage_edges_judged = 0;
-  longint     reset_edges_judged = 0;
+  longint     stage_edges_judged  = 0;
+  longint     reset_edges_judged  = 0;
+  longint     weight_edges_judged = 0;
 
   // Returns the index, and whether the gate is a core gate with a role.
   function automatic int register_gate(string path, output bit core_gate, output bit judged);
@@ -334,7 +359,10 @@ package dce_tb_pkg;
     gate_column[gate] = rule.column;
     gate_lane[gate]   = rule.lane;
     gate_final[gate]  = rule.final_only;
+    gate_entry[gate]  = rule.entry;
+    gate_beat[gate]   = rule.beat;
     gate_label[gate]  = rule.label;
+    weight_pending[gate] = 0;
     core_gate         = rule.domain == GateCore;
     judged            = core_gate && rule.role != RoleNone;
     return gate;
@@ -344,6 +372,33 @@ package dce_tb_pkg;
     int index = int'(issued & (IssueHistory - 1));
     return $sformatf("pass %0d slot %0d of its job, cycle %0d",
                      issue_slot[index] / 576, issue_slot[index] % 576, issued);
+  endfunction
+
+  function automatic string describe_beat(int gate);
+    return gate_beat[gate] < 0 ? "(parameters)" : $sformatf("beat %0d", gate_beat[gate]);
+  endfunction
+
+  // A read beat of a tap record or of the parameters is owed to the gates
+  // of its store entry and beat.
+  function automatic void weight_beat_read(int entry, int beat);
+    for (int gate = 0; gate < gate_count; gate++)
+      if (gate_role[gate] == RoleWeightBeat && gate_entry[gate] == entry && gate_beat[gate] == beat)
+        weight_pending[gate]++;
+  endfunction
+
+  // Every beat read for a job must have been written by its end.
+  function automatic void check_weights_written(int job);
+    for (int gate = 0; gate < gate_count; gate++)
+      if (gate_role[gate] == RoleWeightBeat && weight_pending[gate] != 0) begin
+        fail($sformatf("job %0d completed with %0d read beats of store entry %0d %0s not written (%s)",
+                       job, weight_pending[gate], gate_entry[gate], describe_beat(gate), gate_label[gate]));
+        return;
+      end
+  endfunction
+
+  function automatic void forget_weight_beats();
+    for (int gate = 0; gate < gate_count; gate++)
+      weight_pending[gate] = 0;
   endfunction
 
   // A stage gate passes the edge of a sample issued gate_edge edges
@@ -383,7 +438,14 @@ package dce_tb_pkg;
           fail($sformatf("two stream FIFO entry gates, %s among them, pass the edge of cycle %0d",
                          gate_label[gate], gates_cycle));
       end
-      if (gate_role[gate] != RoleIssue) begin
+      if (gate_role[gate] == RoleWeightBeat) begin
+        if (weight_pending[gate] == 0)
+          fail($sformatf("%s opens in cycle %0d with no read beat of store entry %0d %0s waiting",
+                         gate_label[gate], gates_cycle, gate_entry[gate], describe_beat(gate)));
+        else
+          weight_pending[gate]--;
+        weight_edges_judged++;
+      end else if (gate_role[gate] != RoleIssue && issue_gate) begin
         judge_stage(gate, gates_cycle);
         stage_edges_judged++;
       end

@@ -37,7 +37,7 @@ module icg_rules (
     if (enable_latched) begin
       if (gates_closed)
         gates_idle.push_back(gate);
-      if (judged && issue_gate && core_settled()) begin
+      if (judged && core_settled()) begin
         gates_passed.push_back(gate);
         gates_cycle = core_cycle;
       end

@@ -195,3 +195,69 @@ build   = "python3 tests/faults/damage_def.py chain_link_skipped build/flow/orfs
 command = "make scan-flush CHECKS_THREADS=3"
 says    = "FAIL scan_flush chain"
 needs   = ["build/flow/orfs/results/asap7/dce/base/6_final.def"]
+
+# Power ratios. The gate-level workload on the clean and the damaged copy
+# takes over an hour, so this fault runs only with --release.
+[[fault]]
+name    = "idle_gates_open"
+build   = "python3 tests/faults/damage_def.py idle_gates_open build/flow/orfs/results/asap7/dce/base/6_final.def"
+command = "make power-ratios CHECKS_THREADS=3"
+says    = "FAIL power_ratios idle/full"
+needs   = ["build/flow/orfs/results/asap7/dce/base/6_final.def"]
+release = true
+
+# Hand-off views. Each damage edits one file of the copied views folder.
+# The constraint and timing-view comparisons time both modes or both
+# corners twice, so they run only with --release.
+[[fault]]
+name    = "handoff_lef_layer"
+build   = "python3 tests/faults/handoff_damage.py lef-layer"
+command = "make handoff-lef-check"
+says    = "FAIL handoff_lef"
+needs   = ["build/flow/views/dce.lef",
+           "build/flow/orfs/results/asap7/dce/base/6_final.def"]
+
+[[fault]]
+name    = "handoff_sdc_budget"
+build   = "python3 tests/faults/handoff_damage.py sdc-budget"
+command = "make handoff-sdc-check"
+says    = "FAIL handoff_sdc"
+needs   = ["build/flow/views/dce.v", "build/flow/views/dce.spef",
+           "build/flow/views/dce_func.sdc", "build/flow/views/dce_shift.sdc",
+           "build/flow/views/dce_func_handoff_slow.sdc", "build/flow/views/dce_func_handoff_typical.sdc",
+           "build/flow/views/dce_func_handoff_fast.sdc", "build/flow/views/dce_shift_handoff_slow.sdc",
+           "build/flow/views/dce_shift_handoff_typical.sdc", "build/flow/views/dce_shift_handoff_fast.sdc"]
+release = true
+
+[[fault]]
+name    = "handoff_lib_arc"
+build   = "python3 tests/faults/handoff_damage.py lib-arc"
+command = "make handoff-top-check"
+says    = "FAIL handoff_top"
+needs   = ["build/flow/views/dce.v", "build/flow/views/dce.spef",
+           "build/flow/views/dce_slow.lib", "build/flow/views/dce_typical.lib",
+           "build/flow/views/dce_fast.lib"]
+release = true
+
+# Clock-gating rules of the testbench (DCE Specification, Sections 6.2
+# and 7.1). Each patch breaks one rule in the RTL and leaves the outputs
+# bit-exact, so only the bench's gating checks can catch it.
+[[fault]]
+patch = "tests/faults/gate_operand_column3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_tree_closed_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_stream_entry14.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_lane7_unisolated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_weight_beat_early.patch"
+fails = "bench"

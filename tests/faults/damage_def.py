@@ -112,16 +112,21 @@ class Layout:
 # Damages
 # ----------------------------------------------------------------------------
 
-def unit_gates_open(layout):
-    """Enables of the unit clock gates tied high, so the units clock when idle."""
+def idle_gates_open(layout):
+    """Enables of the unit gates and the box pipeline gate tied high.
+
+    Their registers hold by their own logic, so the workload still passes
+    and only the idle clock power rises. The unit gates alone left idle
+    power less than one point over the limit.
+    """
     ties = [layout.net(tie, "H") for tie in layout.instances(r"", r"TIEHIx")]
     high = next((net for net in ties if all(pin[0] != "PIN" for pin in layout.nets[net]["pins"])), None)
     if high is None:
         raise DamageError("no tie-high net inside the block")
-    gates = layout.instances(r"^u_\w+\.u_unit_gate\.", r"ICGx")
+    gates = layout.instances(r"^u_\w+\.u_unit_gate\.|^u_bbox\.u_gate\.", r"ICGx")
     for gate in gates:
         layout.move_pin((gate, "ENA"), high)
-    return f"{len(gates)} unit clock gates enabled from the tie net {high}"
+    return f"{len(gates)} clock gates enabled from the tie net {high}"
 
 
 def mac_gates_bypassed(layout):
@@ -192,7 +197,7 @@ def halo_macro_turned(layout):
 
 
 DAMAGES = {damage.__name__: damage for damage in
-           (unit_gates_open, mac_gates_bypassed, gated_branch_collapsed, chain_link_skipped, halo_macro_turned)}
+           (idle_gates_open, mac_gates_bypassed, gated_branch_collapsed, chain_link_skipped, halo_macro_turned)}
 
 
 def main():

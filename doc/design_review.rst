@@ -24,7 +24,8 @@ model checks the 13-cycle bound from halo read to partial-sum write and the
 has not been run yet. Rows B1 to B7 come from a review of the changes A1 to
 A8 by reviewers who had no part in them, rows C1 and C2 are changes made
 while the RTL was written, and row C3 is a change that the first routed layout
-called for.
+called for. Rows D1 to D7 come from a reading of the signed-off records and
+scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
 
 .. list-table:: Table 1. Findings, changes and coverage
    :header-rows: 1
@@ -286,3 +287,62 @@ called for.
      - Every testbench run starts its first job with the unit gates closed,
        and ``test=core_reset``, ``test=fabric_reset`` and ``test=errors``
        start later jobs so too; idle window of the power-ratio script
+   * - D1
+     - Hold repair added 8,352 buffers to the run 04 layout, 6,954 of them on
+       scan inputs. Scan chains were ordered by placement alone, so 12,004 of
+       19,518 links joined flops under different clock gates, and the timer's
+       5% early and late derates on the clock branches that two gates do not
+       share made half of those links miss hold at FF, with nominal arrivals
+       within 5 ps of each other.
+     - Medium
+     - Chains keep each clock gate's flops together within a band and pass
+       to the next gate between neighbours (DCE Specification, Section 6.3).
+     - Run 08: 1,585 links between gates, 749 hold buffers on scan inputs,
+       2,642 in all; hold-link report of ``make hold-links``
+   * - D2
+     - The hold margins (15 ps before routing, 6 ps in the routed ECO) were
+       set by estimate, and sign-off found 11.5 ps at FF where 6 ps is
+       needed for flat timing in the NPU top.
+     - Low
+     - Margins derived from run 04's differences against sign-off: 12 ps
+       before routing and 8 ps in the ECO (flow settings).
+     - Run 08 sign-off hold at FF
+   * - D3
+     - The planned size of about 48,000 placed cells (Table 12 at 49,600)
+       missed the netlist by 23% in cells and the layout by more, so the
+       floorplan's 53% start rested on an estimate.
+     - Low
+     - The DCE Specification, Section 8.1, gives the measured netlist by unit
+       beside the estimate and the placed additions by class. COLUMNS = 4
+       stays (run 01).
+     - ``make cell-budget`` on runs 04 and 08
+   * - D4
+     - No test checked that multiplier operands hold their value when a
+       column is disabled or a slot carries no sample (DCE Specification,
+       Section 7.1).
+     - Medium
+     - Testbench check on the operand registers of disabled columns and
+       empty slots.
+     - Every run where a column is disabled or a slot is empty; fault
+       ``gate_operand_column3``
+   * - D5
+     - No test checked that every clock gate is open while the core reset is
+       asserted, so a MAC tree gate closed in reset survived sign-off's
+       mutant run (survivor 101 of run 06).
+     - Low
+     - Testbench check of every clock gate during the core reset.
+     - Every run; fault ``gate_tree_closed_in_reset``
+   * - D6
+     - No test checked that only the FIFO entry being written is clocked, so a
+       stream FIFO entry gate opened without a result survived (survivor 104
+       of run 06).
+     - Low
+     - Testbench check of the per-entry gates.
+     - Every run; fault ``gate_stream_entry14``
+   * - D7
+     - The DCE Integration Notes took the fabric clock's insertion from run
+       02 (141 ps at SS), while sign-off measured 146.4 ps on run 04.
+     - Low
+     - The insertion-delay script reports ``fabric_clk`` per corner, and the
+       notes take its figures.
+     - ``make insertion-delay`` on run 08

@@ -27,6 +27,8 @@ of each run that decided something is in this folder under the run's number.
    06   7d284f6 whole sign-off     +45.4        0            +11.5     --         0     13,457
    07   5adaa01 make signoff       +45.4        0            +11.5     5 edges    0     13,457
    08   5e92659 whole sign-off     +31.8        0            +12.0     7 edges    0     12,777
+   09   f6b8a8d release sign-off   +31.8        0            +12.0     7 edges    0     12,777
+   10   f6b8a8d make signoff       +31.8        0            +12.0     7 edges    0     12,777
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -58,3 +60,9 @@ sign-off run on it with ``--record``. Hold buffers fell from 8,352 to 2,642.
 Its overflow is seven M6 gcell edges after global routing, at most one track
 each over the adjusted capacity, with no violation after detailed routing.
 Record: ``05_scan_order.rst``.
+
+Runs 09 and 10 are release 1.0, commit f6b8a8d, whose layout inputs are
+those of run 08. Run 09 is ``signoff run --release`` on the layout built in
+the working checkout; run 10 is one ``make signoff`` with the release bars
+in a clean clone. Both rebuilt the run 08 layout bit for bit. Record:
+``06_release.rst``.

@@ -22,9 +22,9 @@ The testbench runs are named by their ``test`` argument. The partial-sum macro
 model checks the 13-cycle bound from halo read to partial-sum write and the
 16-slot revisit in each run. A cell marked planned names a run or script that
 has not been run yet. Rows B1 to B7 come from a review of the changes A1 to
-A8 by reviewers who had no part in them, rows C1 and C2 are changes made
+A8 made apart from the work that wrote them, rows C1 and C2 are changes made
 while the RTL was written, and row C3 is a change that the first routed layout
-called for. Rows D1 to D7 come from a reading of the signed-off records and
+called for. Rows D1 to D8 come from a reading of the signed-off records and
 scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
 
 .. list-table:: Table 1. Findings, changes and coverage
@@ -331,14 +331,15 @@ scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
        mutant run (survivor 101 of run 06).
      - Low
      - Testbench check of every clock gate during the core reset.
-     - Every run; fault ``gate_tree_closed_in_reset``
+     - Every run; fault ``gate_tree_closed_in_reset``; mutant 101 caught in
+       run 09
    * - D6
      - No test checked that only the FIFO entry being written is clocked, so a
        stream FIFO entry gate opened without a result survived (survivor 104
        of run 06).
      - Low
      - Testbench check of the per-entry gates.
-     - Every run; fault ``gate_stream_entry14``
+     - Every run; fault ``gate_stream_entry14``; mutant 104 caught in run 09
    * - D7
      - The DCE Integration Notes took the fabric clock's insertion from run
        02 (141 ps at SS), while sign-off measured 146.4 ps on run 04.
@@ -346,3 +347,12 @@ scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
      - The insertion-delay script reports ``fabric_clk`` per corner, and the
        notes take its figures.
      - ``make insertion-delay`` on run 08
+   * - D8
+     - Mutant 23 (bit 0 of the zero word of a masked single-read neighbour
+       in the fetch unit set) survives every run.
+     - Low
+     - None. The sampler masks the same neighbour again with the same mask,
+       so the change reaches no port, register of the register map or
+       macro; it is equivalent at every point that the DCE Specification
+       defines (reasoning only, no proof).
+     - Run record of runs 09 and 10, Section 5

@@ -63,7 +63,8 @@ setup margin at SS is +31.8 ps (run 04 layout: +45.4 ps).
 ## Targets and results
 
 Figures are from the release layout (run 08 layout, rebuilt in runs 09 and
-10). Sign-off figures are from run 09 unless named; own-check figures from
+10). Runs 09 and 10 are at commit f6b8a8d, run 08 at commit 5e92659, each in
+`runs/index.rst`. Sign-off figures are from run 09 unless named; own-check figures from
 the own checks of run 10, which gave the figures of run 08 to the last digit.
 
 | Target | Specification | Result | Status | Source |

@@ -182,7 +182,15 @@ change was not run.
 6 Failed or unchecked
 =====================
 
-Nothing failed in runs 09 and 10. Unchecked or weak, and left so:
+Nothing failed in runs 09 and 10. Before them, an earlier state of the
+testbench's gating checks failed all 96 gate-level runs of sign-off's
+gatesim, and one before that failed the power-ratio script's gate-level
+workload; both were faults of the checks, fixed in the testbench at commit
+a39af98 with the design unchanged, and gatesim passed 24 of 24 items in
+runs 09 and 10. Before it was listed, the power-ratio fault was run once by
+hand on a damaged copy of the release layout: idle 21.0% (limit 15%),
+partial 75.1% (limit 75%), so the check failed as it must. Unchecked or
+weak, and left so:
 
 - Survivor 23 rests on the reasoning of Section 5; no formal check of it
   was run.

@@ -86,7 +86,7 @@ the own checks of run 10, which gave the figures of run 08 to the last digit.
 | Clock-gating rules | gates open in core reset; operands and stages clocked only for a sample (DCE Specification, Sections 6.2 and 7.1) | 12 of 12 RTL runs pass the gating checks; five deliberate test bugs each fail | met | sign-off bench and faults, run 09 |
 | Equivalence | netlists equal to the RTL | placed netlist proved equal to the RTL; final netlist equal to the synthesized one | met | `make eqcheck`, run 10; sign-off equiv, run 09 |
 | RTL against final netlist | register by register | outputs, clocks, resets and macro inputs proved; 204 of 59,896 compare points not proved, and without difference in 20,000 random cycles | met | sign-off rtl, run 09 |
-| DRC and LVS | no class of error beyond a stock block's | 0 detailed-router violations; sign-off's deck passes on 77 of 384 windows (34,256 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 09 |
+| DRC and LVS | no class of error beyond a stock block's | 0 detailed-router violations (run 08, same layout); sign-off's deck passes on 77 of 384 windows (34,256 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 09 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches (`--only coverage -v` after run 09); mutants 96.7% of all (29 of 30) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 09 |
 | Size | about 48,000 placed cells planned; ten macros | 61,270 cells synthesized, 69,800 placed (19,806 flops); the plan missed the netlist by 23%, see the DCE Specification, Section 8.1 | above the plan | sign-off size and placement, run 09; `make cell-budget`, run 10 |
 

@@ -14,13 +14,16 @@ LAYOUT_LATEST  ?= $(call first_layout,6_final.def 5_route.def 4_cts.def 3_place.
 LAYOUT_TREE    ?= $(call first_layout,6_final.def 5_route.def 4_cts.def)
 CHAIN_REPORT   ?= $(CHECKS_REPORTS)/scan_chains.rpt
 
+# Traces of the power windows made beforehand, in place of a simulation
+POWER_TRACES   ?=
+
 .PHONY: checks power-ratios insertion-delay scan-flush hold-links
 
 checks: power-ratios insertion-delay scan-flush
 
 power-ratios:
 	python3 checks/power_ratios.py $(or $(LAYOUT_LATEST),$(CHECKS_RESULTS)/6_final.def) \
-		--build $(CHECKS_BUILD)/power --threads $(CHECKS_THREADS)
+		--build $(CHECKS_BUILD)/power --threads $(CHECKS_THREADS) $(if $(POWER_TRACES),--traces $(POWER_TRACES))
 
 insertion-delay:
 	python3 checks/insertion_delay.py $(or $(LAYOUT_TREE),$(CHECKS_RESULTS)/4_cts.def) \

@@ -25,6 +25,8 @@ UNITS = [
 ]
 OTHER_COLOUR = "#c7c7c7"
 MACRO_COLOUR = "#404040"
+MARK_COLOUR  = "#000000"
+MARK_SIZE    = 5.0
 
 
 def lef_sizes(paths):
@@ -78,6 +80,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="cells whose instance name matches this expression, drawn as squares")
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
@@ -95,6 +98,8 @@ def main():
     other = layout.layer(100, 0)
     macros = layout.layer(101, 0)
     outline = layout.layer(102, 0)
+    marks = layout.layer(103, 0)
+    marked = 0
 
     # Die outline
     top.shapes(outline).insert(db.DBox(die[0], die[1], die[2], die[3]))
@@ -115,6 +120,15 @@ def main():
         unit = name.replace("\\", "").split(".")[0].split("/")[0]
         top.shapes(layers.get(unit, other)).insert(box)
 
+        # Marked cells are drawn larger than they are, to be seen at all
+        if arguments.mark and re.search(arguments.mark, name.replace("\\", "")):
+            centre = box.center()
+            half = MARK_SIZE / 2
+            top.shapes(marks).insert(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            marked += 1
+    if arguments.mark and marked == 0:
+        sys.exit(f"{arguments.def_file}: no cell matches {arguments.mark}")
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -122,7 +136,7 @@ def main():
     view.active_cellview_index = index
     view.clear_layers()
     colours = [(layers[unit], colour) for unit, colour in UNITS]
-    colours += [(other, OTHER_COLOUR), (macros, MACRO_COLOUR), (outline, "#000000")]
+    colours += [(other, OTHER_COLOUR), (macros, MACRO_COLOUR), (marks, MARK_COLOUR), (outline, "#000000")]
     for layer, colour in colours:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"

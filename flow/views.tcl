@@ -6,10 +6,11 @@
 # can take the slow corner's clock-to-output at the fast one, which would hide
 # hold misses at the top level.
 #
-# The timing view is characterized in the functional mode only, from the
+# The timing view is characterized in the functional mode, from the
 # functional constraints without set_driving_cell. The model would otherwise
 # count the driving cell into every arc from the clock port, which makes hold
-# at the top look better than it is.
+# at the top look better than it is. With VIEWS_SHIFT_LIBERTY set to 1, the
+# shift session writes a shift-mode view the same way.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -54,6 +55,22 @@ if {$view_mode eq "func"} {
         write_abstract_lef -bloat_occupied_layers $views_dir/dce.lef
         puts "views.tcl: wrote $views_dir/dce.lef"
     }
+} elseif {[info exists ::env(VIEWS_SHIFT_LIBERTY)] && $::env(VIEWS_SHIFT_LIBERTY) eq "1"} {
+    set source [open $::env(SHIFT_SDC)]
+    set kept   [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
+    close $source
+    set model_sdc $views_dir/dce_views_shift.sdc
+    set target [open $model_sdc w]
+    puts $target [join $kept \n]
+    close $target
+
+    read_sdc  $model_sdc
+    file delete $model_sdc
+    read_spef $spef_file
+    set_propagated_clock [all_clocks]
+
+    write_timing_model -library_name dce_shift_$view_corner -cell_name dce $views_dir/dce_shift_$view_corner.lib
+    puts "views.tcl: wrote $views_dir/dce_shift_$view_corner.lib"
 } else {
     read_spef $spef_file
 }

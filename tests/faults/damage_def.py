@@ -196,8 +196,59 @@ def halo_macro_turned(layout):
     return f"halo macro {macros[0]} turned from FN to N"
 
 
+def macro_gates_open(layout):
+    """Enables of the clock gates on the macro clock pins tied high.
+
+    The macros are then clocked in every cycle, as in release 1.0, so the
+    workload still passes and only the macro clock edges and the idle
+    power show the damage.
+    """
+    ties = [layout.net(tie, "H") for tie in layout.instances(r"", r"TIEHIx")]
+    high = next((net for net in ties if all(pin[0] != "PIN" for pin in layout.nets[net]["pins"])), None)
+    if high is None:
+        raise DamageError("no tie-high net inside the block")
+    gates = set()
+    for macro in layout.instances(r"", r"fake"):
+        for clock in ("clk", "rclk", "wclk"):
+            if (macro, clock) not in layout.net_of:
+                continue
+            net = layout.net(macro, clock)
+
+            # Up through clock buffers to the first clock gate
+            for _ in range(16):
+                drivers = [(instance, pin) for instance, pin in layout.nets[net]["pins"] if pin in ("Y", "GCLK")]
+                if not drivers:
+                    break
+                instance, pin = drivers[0]
+                master = layout.components[instance]["master"]
+                if pin == "GCLK" and master.startswith("ICG"):
+                    gates.add(instance)
+                    break
+                if not master.startswith("BUF") or (instance, "A") not in layout.net_of:
+                    break
+                net = layout.net(instance, "A")
+    if not gates:
+        raise DamageError("no clock gate drives a macro clock pin")
+    for gate in sorted(gates):
+        layout.move_pin((gate, "ENA"), high)
+    return f"{len(gates)} macro clock gates enabled from the tie net {high}"
+
+
+def macro_gate_weak(layout):
+    """The gate of the latest halo macro pin at the default drive, ICGx2.
+
+    This is the failing case of the plan review: the pin comes far later
+    than in release 1.0.
+    """
+    gates = layout.instances(r"u_halo\.g_copy\\\[0\\\]\.g_bank\\\[1\\\]\.sram\.macro_gate", r"ICG")
+    master = layout.components[gates[0]]["master"]
+    layout.set_component(gates[0], f" {master} ", " ICGx2_ASAP7_75t_L ")
+    return f"{gates[0]} changed from {master} to ICGx2_ASAP7_75t_L"
+
+
 DAMAGES = {damage.__name__: damage for damage in
-           (idle_gates_open, mac_gates_bypassed, gated_branch_collapsed, chain_link_skipped, halo_macro_turned)}
+           (idle_gates_open, mac_gates_bypassed, gated_branch_collapsed, chain_link_skipped, halo_macro_turned,
+            macro_gates_open, macro_gate_weak)}
 
 
 def main():

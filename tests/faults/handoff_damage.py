@@ -38,23 +38,33 @@ def sdc_name(views):
     edit(os.path.join(views, "dce_func_handoff_slow.sdc"), r"get_ports axis_\*", "get_ports axs_*", count=2)
 
 
-def lib_arc(views):
-    """Every setup and hold table of axis_tready in the slow view grows by
-    20 ps, as if the view had been written from another layout."""
-    path = os.path.join(views, "dce_slow.lib")
+def grow_tables(path, pin, step):
+    """Every constraint and delay table of one pin grows by step ps."""
     with open(path) as source:
         text = source.read()
-    start = text.index('pin("axis_tready")')
+    start = text.index(f'pin("{pin}")')
     end = text.index("pin(", start + 10)
     block = re.sub(r'values\(([^)]*)\)',
                    lambda match: "values(" + ", ".join(
-                       '"' + ",".join(f"{float(value) + 20:.2f}" for value in row.split(",")) + '"'
+                       '"' + ",".join(f"{float(value) + step:.2f}" for value in row.split(",")) + '"'
                        for row in re.findall(r'"([^"]*)"', match.group(1))) + ")",
                    text[start:end])
     if block == text[start:end]:
-        sys.exit(f"handoff_damage: no tables for axis_tready in {path}")
+        sys.exit(f"handoff_damage: no tables for {pin} in {path}")
     with open(path, "w") as result:
         result.write(text[:start] + block + text[end:])
+
+
+def lib_arc(views):
+    """Every setup and hold table of axis_tready in the slow view grows by
+    20 ps, as if the view had been written from another layout."""
+    grow_tables(os.path.join(views, "dce_slow.lib"), "axis_tready", 20)
+
+
+def shift_lib_arc(views):
+    """Every setup and hold table of scan_in[3] in the slow shift-mode view
+    grows by 20 ps."""
+    grow_tables(os.path.join(views, "dce_shift_slow.lib"), "scan_in[3]", 20)
 
 
 def lef_layer(views):
@@ -62,7 +72,17 @@ def lef_layer(views):
     edit(os.path.join(views, "dce.lef"), r"(PIN irq\n.*?LAYER )M4( ;)", r"\1M3\2")
 
 
-KINDS = {"sdc-budget": sdc_budget, "sdc-name": sdc_name, "lib-arc": lib_arc, "lef-layer": lef_layer}
+def lef_pin_moved(views):
+    """The irq pin of the abstract moves two tracks along the west edge, so
+    it no longer meets the earlier release's pin at the top."""
+    def moved(match):
+        y0, y1 = (float(value) + 0.192 for value in (match.group(2), match.group(4)))
+        return f"{match.group(1)}{y0:g}{match.group(3)}{y1:g}"
+    edit(os.path.join(views, "dce.lef"), r"(PIN irq\n.*?RECT\s+\S+ )([\d.]+)( \S+ )([\d.]+)", moved)
+
+
+KINDS = {"sdc-budget": sdc_budget, "sdc-name": sdc_name, "lib-arc": lib_arc, "lef-layer": lef_layer,
+         "shift-lib-arc": shift_lib_arc, "lef-pin-moved": lef_pin_moved}
 
 
 def main():

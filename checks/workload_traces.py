@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# ============================================================================
+# workload_traces.py : traced power windows of a layout's netlist
+# ============================================================================
+
+import argparse
+import fcntl
+import hashlib
+import json
+import os
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+import gate_sim
+import power_ratios
+from gate_sim import CheckError
+
+WINDOWS = power_ratios.WINDOWS
+STAMP   = "traces.json"
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def read_stamp(folder):
+    path = os.path.join(folder, STAMP)
+    if not os.path.isfile(path):
+        return None
+    with open(path) as stamp:
+        return json.load(stamp)
+
+
+def check_stamp(stamp, def_file):
+    """The traces must come from exactly this layout."""
+    if stamp is None:
+        raise CheckError("no traces of the workload")
+    if stamp.get("sha256") != digest(def_file):
+        raise CheckError(f"the traces were made from {stamp.get('layout')}, not from {def_file}")
+    for window in WINDOWS:
+        if not os.path.isfile(stamp["traces"][window]):
+            raise CheckError(f"trace {stamp['traces'][window]} is missing")
+    return stamp
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+def make_traces(def_file, folder, threads):
+    layout = gate_sim.copy_layout(def_file, folder)
+    netlist = gate_sim.write_netlist(layout, folder)
+    models = gate_sim.write_cell_models(netlist, folder)
+    sources = ["checks/power_trace.vlt", *gate_sim.MACRO_FILES, models, netlist, *power_ratios.BENCH_SOURCES]
+    binary = gate_sim.verilate("power_trace", sources, folder, threads, trace=True)
+
+    windows, pass_cycles = power_ratios.find_windows(binary, folder, timeout=1800)
+    with ThreadPoolExecutor(max_workers=min(3, threads)) as pool:
+        jobs = {window: pool.submit(power_ratios.trace_window, binary, folder, window, *windows[window], 3600)
+                for window in WINDOWS}
+        traces = {window: job.result() for window, job in jobs.items()}
+
+    return {"layout": def_file, "sha256": digest(layout), "commit": gate_sim.commit(),
+            "pass_cycles": pass_cycles, "windows": windows, "traces": traces}
+
+
+def workload_traces(def_file, folder, threads):
+    """Traces of the three windows, simulated unless the folder holds this layout's."""
+    def_file = os.path.abspath(def_file)
+    folder = os.path.abspath(folder)
+    if not os.path.isfile(def_file):
+        raise CheckError(f"no layout {def_file}")
+    os.makedirs(folder, exist_ok=True)
+
+    # Two checks may ask for the same traces at once. The second waits for
+    # the first and then reads its traces.
+    with open(os.path.join(folder, "lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        try:
+            return check_stamp(read_stamp(folder), def_file), False
+        except (CheckError, KeyError, ValueError):
+            pass
+
+        stale = os.path.join(folder, STAMP)
+        if os.path.exists(stale):
+            os.remove(stale)
+        stamp = make_traces(def_file, folder, threads)
+        with open(stale, "w") as record:
+            json.dump(stamp, record, indent=2)
+        return stamp, True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", help="placed, clock-tree or routed layout")
+    parser.add_argument("--build", required=True, help="folder of the traces")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    try:
+        stamp, simulated = workload_traces(arguments.def_file, arguments.build, arguments.threads)
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL workload_traces: {error}")
+        return 1
+
+    source = "simulated" if simulated else "reused"
+    print(f"workload_traces: {arguments.def_file} at commit {stamp['commit']}, traces {source}, "
+          f"pass_cycles {stamp['pass_cycles']}")
+    for window in WINDOWS:
+        start, end = stamp["windows"][window]
+        print(f"workload_traces: {window:7s} window {start} to {end} ns")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL workload_traces: {type(error).__name__}: {error}")
+        sys.exit(1)

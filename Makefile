@@ -6,7 +6,8 @@ SHELL := /bin/bash
 
 BUILD   := build
 PYTHON  ?= python3
-SIGNOFF := signoff run signoff/dce.toml
+SIGNOFF     := signoff run signoff/dce.toml
+SIGNOFF_ECO := signoff run signoff/dce_eco.toml
 
 include tools/tools.mk
 include tools/sim.mk
@@ -14,9 +15,14 @@ include tools/eqcheck.mk
 include checks/checks.mk
 include checks/budget.mk
 include checks/handoff.mk
+include eco/eco.mk
+include tools/eco.mk
+include tools/eco_views.mk
+include checks/eco.mk
 
 .PHONY: all test ci model-test cases-check bench xcheck signoff-function \
-        signoff-early signoff-placed floorplan-check layout-counts signoff clean
+        signoff-early signoff-placed floorplan-check layout-counts signoff release-signoff-run \
+        release-checks eco-signoff-run eco-own-checks eco-function clean
 
 all: place
 
@@ -47,6 +53,10 @@ bench:
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# The patched copy of release 1.1 and its bench
+eco-function: eco-source
+	$(SIGNOFF_ECO) --only lock,design,bench --out $(BUILD)/signoff/eco_function
+
 signoff-early: place
 	$(SIGNOFF) --early $(ORFS_RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
@@ -61,15 +71,29 @@ layout-counts:
 	$(PYTHON) checks/layout_counts.py $(ORFS_RESULTS)/6_final.def
 
 # Every level from a clean checkout to GDS, the hand-off views and their
-# checks, the whole sign-off run and the project's own checks.
-# SIGNOFF_FLAGS=--release applies the release bars. Each step runs even when an
-# earlier one fails, so one run shows every miss; the target fails if any
+# checks, the whole sign-off run and the project's own checks, for release
+# 1.0 and for the SRAM clock-gating ECO on it (release 1.1).
+# SIGNOFF_FLAGS=--release applies the release bars. Each step runs even when
+# an earlier one fails, so one run shows every miss; the target fails if any
 # step failed.
+#
+# Once release 1.0's layout and views stand, its sign-off run, its own
+# checks, the ECO's own checks and the ECO's sign-off run go side by side.
+# The ECO's sign-off run waits for the views and the release 1.0 power
+# figures that its faults read.
 signoff: final
 	status=0; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -o final views || status=1; \
+	$(MAKE) --no-print-directory -o final -k -j 4 \
+		release-signoff-run release-checks eco-signoff-run eco-own-checks || status=1; \
+	exit $$status
+
+release-signoff-run:
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce
+
+release-checks:
+	status=0; \
 	$(MAKE) handoff-checks || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce || status=1; \
 	$(MAKE) layout-counts || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) cell-budget || status=1; \
@@ -77,11 +101,22 @@ signoff: final
 	$(MAKE) eqcheck || status=1; \
 	exit $$status
 
+eco-signoff-run: eco-views $(BASE_CHECKS_FIGURES)
+	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce_eco
+
+eco-own-checks: eco-views
+	status=0; \
+	$(MAKE) eco-handoff-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-xcheck || status=1; \
+	$(MAKE) eco-eqcheck || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test cases-check signoff-function place eqcheck signoff-early signoff-placed floorplan-check xcheck
+ci: model-test cases-check signoff-function eco-function place eqcheck signoff-early signoff-placed floorplan-check xcheck
 
 test: ci
 

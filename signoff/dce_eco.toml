@@ -1,0 +1,265 @@
+# ============================================================================
+# dce_eco.toml : sign-off configuration of the DCE release 1.1 ECO
+# ============================================================================
+
+include = "signoff/dce.limits.toml"
+design  = "eco/design.json"
+
+[vars]
+results = "build/flow/orfs/results/asap7/dce/eco"
+base    = "build/flow/orfs/results/asap7/dce/base"
+
+[files]
+synth = "build/eco/synth/dce.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dce_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clock and reset pins
+# ----------------------------------------------------------------------------
+
+# The locked port budgets name the interfaces only, so the clock and reset
+# pins get the same driver and load here.
+[[timing.port]]
+name    = "*_clk"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name    = "*_rst_n"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The patched models hold the testbench's macro clock check on each clock
+# pin, so its file comes with them.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/eco/source/tb/dce_tb_macro_clocks.sv", "build/eco/source/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["build/eco/source/tb/dce_tb_macro_clocks.sv", "build/eco/source/tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+          "axi_arsize", "axi_arburst"]
+reason = "reads are 16-byte INCR beats in bursts of at most 16, so the low address bits, the upper length bits, the size and the burst type are fixed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "axi_rresp[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, and so are OKAY and EXOKAY, or SLVERR and DECERR"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the fabric-domain flops to the core flops"
+
+# The macro clock gates take scan_en as their test enable, so the functional
+# comparison holds it low as for every other gate.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_last",
+          "u_core_reset_fabric_sync.stage_first", "u_core_reset_fabric_sync.stage_last"]
+modes  = ["func"]
+reason = "the core reset asserts asynchronously and is released by a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_reset_sync.stage_first", "u_fabric_reset_sync.stage_last"]
+modes  = ["func"]
+reason = "the fabric reset asserts asynchronously and is released by its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_config.u_core_reset_sync.data_out"]
+reason = "the core reset seen in the fabric domain passes a two-flop synchronizer before fabric logic uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.start_request", "u_config.core_acknowledge", "u_config.core_engaged",
+          "u_config.core_done_gray", "u_config.core_error_gray"]
+reason = "four-phase start request and acknowledge, busy level, and Gray completion counts, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.holding_width", "u_config.holding_height", "u_config.in_ch_m1", "u_config.out_ch_m1",
+          "u_config.input_base", "u_config.offset_base", "u_config.weight_base"]
+reason = "job words held stable while the start request is high and captured only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets static while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Recoded registers
+# ----------------------------------------------------------------------------
+
+# Synthesis recodes the carry-save sums and products of the multiplier
+# columns, so some of their bits have no register of the same name. The
+# synthesized netlist is proved equal to the RTL by the team's equivalence
+# check, and the final netlist equal to the synthesized one by sign-off.
+[[retimed]]
+registers = ["u_mac.*"]
+reason    = "synthesis recodes the carry-save partial sums of the multipliers"
+
+# ----------------------------------------------------------------------------
+# Release 1.0 layout
+# ----------------------------------------------------------------------------
+
+# The NPU top holds the outline and pins of release 1.0, and the ECO places
+# only new cells. Each macro clock gate takes the place of the buffer that
+# hung its macro clock pin on the register tree.
+[frozen]
+start  = "$base/6_final.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+except = ["sram_clock_buffer_0", "sram_clock_buffer_1", "sram_clock_buffer_2", "sram_clock_buffer_3",
+          "sram_clock_buffer_4", "sram_clock_buffer_5", "sram_clock_buffer_6", "sram_clock_buffer_7",
+          "sram_clock_buffer_8", "sram_clock_buffer_9", "sram_clock_buffer_10", "sram_clock_buffer_11"]
+reason = "the BUFx12f on each of the twelve macro clock pins is replaced by that pin's clock gate, since a gate after the buffer would move the pin 44 ps later at SS and break the macro input hold"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Macro clock check of the testbench. The enable of each psum read clock
+# gate is stuck high in the patched copy, which leaves the outputs
+# bit-exact.
+[[fault]]
+name  = "macro_enable_stuck"
+build = "rm -rf build/eco/source && make eco-source && patch -p1 -d build/eco/source < eco/faults/macro_enable_stuck.patch"
+fails = "bench"
+
+# Layout counts
+[[fault]]
+name    = "eco_mac_gates_bypassed"
+build   = "python3 tests/faults/damage_def.py mac_gates_bypassed build/flow/orfs/results/asap7/dce/eco/6_final.def"
+command = "make eco-layout-counts"
+says    = "FAIL  gated flops"
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def"]
+
+# Insertion delay
+[[fault]]
+name    = "eco_gated_branch_collapsed"
+build   = "python3 tests/faults/damage_def.py gated_branch_collapsed build/flow/orfs/results/asap7/dce/eco/6_final.def"
+command = "make eco-insertion-delay CHECKS_THREADS=3"
+says    = "FAIL insertion_delay SS all"
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def"]
+
+# Scan flush
+[[fault]]
+name    = "eco_chain_link_skipped"
+build   = "python3 tests/faults/damage_def.py chain_link_skipped build/flow/orfs/results/asap7/dce/eco/6_final.def"
+command = "make eco-scan-flush CHECKS_THREADS=3"
+says    = "FAIL scan_flush chain"
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
+           "build/flow/orfs/reports/asap7/dce/base/scan_chains.rpt"]
+
+# Power ratios, block power and macro clock edges. Each runs the gate-level
+# workload on the damaged copy for about an hour, so these run only with
+# --release.
+[[fault]]
+name    = "eco_idle_gates_open"
+build   = "python3 tests/faults/damage_def.py idle_gates_open build/flow/orfs/results/asap7/dce/eco/6_final.def"
+command = "make eco-power-ratios CHECKS_THREADS=3"
+says    = "FAIL power_ratios idle/full"
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def"]
+release = true
+
+[[fault]]
+name    = "macro_gates_open_power"
+build   = "python3 tests/faults/damage_def.py macro_gates_open build/flow/orfs/results/asap7/dce/eco/6_final.def"
+command = "make eco-block-power CHECKS_THREADS=3"
+says    = "FAIL block_power idle/full"
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
+           "build/flow/orfs/results/asap7/dce/base/6_final.def",
+           "build/eco/checks/base/block_power/block_power.json"]
+release = true
+
+[[fault]]
+name    = "macro_gates_open_edges"
+build   = "python3 tests/faults/damage_def.py macro_gates_open build/flow/orfs/results/asap7/dce/eco/6_final.def"
+command = "make eco-macro-clock CHECKS_THREADS=3"
+says    = "FAIL macro_clock idle edges without access"
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def"]
+release = true
+
+# Macro clock pins against release 1.0 (DCE Design Review, row C1): the gate
+# of the latest halo pin at the default drive
+[[fault]]
+name    = "macro_gate_weak"
+build   = "python3 tests/faults/damage_def.py macro_gate_weak build/flow/orfs/results/asap7/dce/eco/6_final.def"
+command = "make eco-macro-pins CHECKS_THREADS=3"
+says    = "FAIL macro_clock_pins"
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
+           "build/flow/orfs/results/asap7/dce/base/6_final.def"]
+
+# Hand-off views of release 1.1. Each damage edits one file of the copied
+# views folder. The shift-mode comparison times both corners twice, so it
+# runs only with --release.
+[[fault]]
+name    = "handoff_shift_lib_arc"
+build   = "python3 tests/faults/handoff_damage.py shift-lib-arc --views build/eco/views"
+command = "make eco-handoff-shift-check"
+says    = "scan_in[3] hold: view"
+needs   = ["build/eco/views/dce.v", "build/eco/views/dce.spef",
+           "build/eco/views/dce_shift_slow.lib", "build/eco/views/dce_shift_fast.lib"]
+release = true
+
+[[fault]]
+name    = "handoff_lef_pin_moved"
+build   = "python3 tests/faults/handoff_damage.py lef-pin-moved --views build/eco/views"
+command = "make eco-handoff-lef-release-check"
+says    = "FAIL handoff_lef_release"
+needs   = ["build/eco/views/dce.lef", "build/flow/views/dce.lef"]

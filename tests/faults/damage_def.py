@@ -235,15 +235,16 @@ def macro_gates_open(layout):
 
 
 def macro_gate_weak(layout):
-    """The gate of the latest halo macro pin at the default drive, ICGx2.
+    """The gate of the latest halo macro pin in LVT, as a first ECO had it.
 
-    This is the failing case of the plan review: the pin comes far later
-    than in release 1.0.
+    Its footprint is that of the SLVT gate, so the wires still reach its
+    pins, and the pin comes later than the budget allows at FF.
     """
-    gates = layout.instances(r"u_halo\.g_copy\\\[0\\\]\.g_bank\\\[1\\\]\.sram\.macro_gate", r"ICG")
+    gates = layout.instances(r"u_halo\.g_copy\\\[0\\\]\.g_bank\\\[1\\\]\.sram\.macro_gate", r"ICG.*_SL$")
     master = layout.components[gates[0]]["master"]
-    layout.set_component(gates[0], f" {master} ", " ICGx2_ASAP7_75t_L ")
-    return f"{gates[0]} changed from {master} to ICGx2_ASAP7_75t_L"
+    slower = master[:-len("_SL")] + "_L"
+    layout.set_component(gates[0], f" {master} ", f" {slower} ")
+    return f"{gates[0]} changed from {master} to {slower}"
 
 
 DAMAGES = {damage.__name__: damage for damage in

@@ -101,7 +101,7 @@ release-checks:
 	$(MAKE) eqcheck || status=1; \
 	exit $$status
 
-eco-signoff-run: eco-views $(BASE_CHECKS_FIGURES)
+eco-signoff-run: eco-synth eco-views $(BASE_CHECKS_FIGURES)
 	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce_eco
 
 eco-own-checks: eco-views

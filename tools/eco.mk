@@ -31,7 +31,9 @@ $(ECO_NETLIST): $(ECO_SOURCE)/patch.log $(TOOLS_ROOT)/tools/synth.tcl
 
 # The ECO reads release 1.0's final database and writes the filled database
 # of the flow variant eco, which the flow's final report and GDS steps then
-# finish. It runs again only when the content of its inputs changes.
+# finish, one after the other, since a parallel make would start the GDS
+# before its DEF is written. It runs again only when the content of its
+# inputs changes.
 ECO_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=eco
 ECO_LAYOUT_INPUTS = $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_SCRIPT) \
                     $(TOOLS_ROOT)/flow/modes.tcl $(TOOLS_ROOT)/flow/config.mk $(TOOLS_ROOT)/tools/eco.mk
@@ -54,7 +56,8 @@ eco-layout: $(ORFS_RESULTS)/6_final.odb
 		$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
 			ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc || exit 1; \
 		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
-		$(ECO_ORFS_MAKE) do-6_report do-gds || exit 1; \
+		$(ECO_ORFS_MAKE) do-6_report || exit 1; \
+		$(ECO_ORFS_MAKE) do-gds || exit 1; \
 		test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds || exit 1; \
 		mv $(ECO_STAMP).new $(ECO_STAMP); \
 	fi

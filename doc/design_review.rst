@@ -356,3 +356,41 @@ scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
        macro; it is equivalent at every point that the DCE Specification
        defines (reasoning only, no proof).
      - Run record of runs 09 and 10, Section 5
+
+2 Change 1: SRAM clock gating
+=============================
+
+Release 1.1 gates the twelve SRAM clock pins with their access enables, as a
+functional ECO on release 1.0 (DCE Specification, Section 10). The change
+was reviewed before design work in the same way, with cases worked through
+ordinary operation, resets, scan and the budgets, and the power estimates
+recomputed (idle macros 1.29 mW, whole-block idle about 5% of full load,
+5.7 mW saved at partial load), which held. Table 2 gives the one fault that
+the review could show. Its rows are numbered apart from Table 1.
+
+.. list-table:: Table 2. Findings of the change and their coverage
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A gate added beside the macro clock pin moves the pin far outside
+       the 15 ps window. The BUFx12f that hangs each pin drives it in
+       32.6 ps at SS, and an ICGx5 after it takes 56.0 ps, so the pin moves
+       +44 ps at SS and +24 ps at FF (+82 ps with the default ICGx2, which
+       puts the 295 ps pin at 377 ps, over the cap). Macro input hold then
+       falls from +29.4 to about -17 ps at SS and from +12.0 to about -13 ps
+       at FF.
+     - High
+     - The gate takes the buffer's place, as an SLVT ICGx8DC, and hangs on
+       the tap that keeps its pin within 15 ps of release 1.0 at SS and at
+       most 5 ps later at FF. The macro inputs keep the 8 ps routed hold
+       margin at SS and FF, and hold buffers that the ECO adds are counted.
+     - ``make eco-macro-pins`` (per-pin arrival at SS, TT and FF against
+       release 1.0), the ECO's reports of macro path setup and hold before
+       and after, and the ECO's sign-off run (run 11); fault
+       ``macro_gate_weak``

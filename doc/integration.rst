@@ -64,6 +64,25 @@ with the figures of Table 2.
    FF      131.5 / 140.9 / 150.5 130.9 / 137.7 / 168.4 79.6 / 86.1 / 89.4
    ======= ===================== ===================== =====================
 
+In release 1.1 each SRAM clock pin is gated by its access enable, and the
+gate stands where the pin's clock buffer stood (DCE Specification, Section
+10). Each macro pin stays within 15 ps of release 1.0 at SS and at most 5 ps
+later at FF. Table 2a gives release 1.1's insertion delay (``make
+eco-insertion-delay``, run 11 layout). The register mean is unchanged to
+0.3 ps. The latest register pins, those of the core reset synchronizer,
+share a tap with a macro gate and arrive up to 10.5 ps later than in release
+1.0 at SS.
+
+.. table:: Table 2a. Clock insertion delay in ps of release 1.1, minimum / mean / maximum
+
+   ======= ===================== ===================== =====================
+   Corner  core_clk registers    core_clk macros       fabric_clk registers
+   ======= ===================== ===================== =====================
+   SS      231.1 / 243.6 / 274.3 227.1 / 237.1 / 304.8 136.8 / 145.1 / 147.2
+   TT      169.3 / 177.9 / 198.1 166.2 / 174.1 / 220.5 100.0 / 106.8 / 109.8
+   FF      131.5 / 141.0 / 154.6 131.9 / 138.6 / 172.5 79.6 / 86.1 / 89.4
+   ======= ===================== ===================== =====================
+
 3 Resets
 ========
 
@@ -245,9 +264,10 @@ functional constraints without their driving cells. The NPU top's own
 drivers then count once, at the top, and not also inside every arc from a
 clock port. The views carry the propagated clock tree, and their
 clock-to-output and setup times include the insertion delay of Table 2. The
-block is characterized in functional mode only. Scan is timed at the top from
-the netlist and the shift constraints. The views are written with each input
-of a gate timed on its own, as OpenSTA times them.
+views of release 1.0 characterize the functional mode only, and scan is then
+timed at the top from the netlist and the shift constraints. Release 1.1 adds
+a shift-mode view per corner (Section 8.1). The views are written with each
+input of a gate timed on its own, as OpenSTA times them.
 
 ``dce_func.sdc`` and ``dce_shift.sdc`` count each port budget from the clock
 arrival at a register near the mean, which a helper of the sign-off
@@ -266,6 +286,32 @@ the routed netlist with its parasitics, every port's slack agrees within
 layout). The views carry no derate, so the top applies its own 5% OCV to
 them. ``make handoff-lef-check`` compares the LEF abstract with the routed
 DEF: outline, every pin's side, layer and shape, and the M9 supply pins.
+
+8.1 Views of release 1.1
+------------------------
+
+``make eco-views`` writes the same files for release 1.1 into
+``build/eco/views``, from the ECO's routed database, and adds
+``dce_shift_slow.lib``, ``dce_shift_typical.lib`` and ``dce_shift_fast.lib``.
+Each is written in a shift-mode session of its own, from the shift
+constraints without their driving cells, with ``scan_mode`` held high and
+``scan_en`` free. The NPU top can then time the scan ports through the
+views. The functional views are written as for release 1.0.
+
+The LEF abstract of release 1.1 is the one of release 1.0: the same outline,
+the same 324 signal pins with their layers and shapes, the same 10 VDD and
+11 VSS straps on M9 and the same obstructions (``make
+eco-handoff-lef-release-check``, run 11 layout). A top that holds release
+1.0 takes release 1.1 without a change of floorplan or routing.
+
+A shift-mode top-level check wraps the block in registers at all 321 port
+bits but the clocks and ``scan_mode``, with 2.0 ns of 10 ns outside, and
+times it through the shift views and through the routed netlist with its
+parasitics. Every port agrees within 2.23 ps at SS and 1.73 ps at FF, setup
+and hold, the largest difference at ``scan_en`` (``make
+eco-handoff-shift-check``, run 11 layout). The functional check on release
+1.1's views agrees within 1.08 ps, and the stand-alone constraints within
+0.49 ps (``make eco-handoff-checks``).
 
 9 Hand-off figures
 ==================
@@ -286,3 +332,21 @@ page.
    Share of flops behind clock gates            99.6%
    Standard cells and area as placed            69,800 cells, 12,777 um2
    ============================================ ================
+
+Table 9 gives the figures that release 1.1 changes (run 11 layout). The
+macros' power comes from their typical-only Liberty views, so it is an
+estimate at SS.
+
+.. table:: Table 9. Hand-off figures of release 1.1
+
+   ============================================ ====================================
+   Figure                                       Value
+   ============================================ ====================================
+   Core clock insertion delay per corner        Table 2a
+   Whole-block power at SS, full / partial      50.5 / 35.7 / 3.3 mW, macros
+   / idle                                       included
+   Whole-block idle power, share of full load   6.6% (limit 15%)
+   Standard-cell idle and partial shares        7.9% and 71.2%
+   Macro power when idle                        1.3 mW (leakage)
+   Standard cells and area as placed            69,812 cells, 12,784 um2
+   ============================================ ====================================

@@ -660,7 +660,8 @@ another. The sequencer and configuration registers stay on the free-running
 clock, since they accept a start and report completions while the core is
 idle. The finer gates also stay on the free-running clock, so no register of
 the source is behind two gates. Synthesis may add gates of its own behind a
-unit gate. The macros' clock pins are not gated.
+unit gate. In release 1.0 the macros' clock pins are not gated. Release 1.1
+gates each of them with its access enable (Section 10).
 
 7.2 Budget by unit
 ------------------
@@ -1070,4 +1071,126 @@ Table 17 lists each target and what measures it.
    Gated flops                   at least 90%                                 project script
    Throughput                    ``pass_cycles`` at most 576                  workload run
    Size                          about 48,000 cells as placed, ten macros     cell-budget script
+   Whole-block idle power        at most 15% of whole-block full load,        block-power script
+   (release 1.1)                 macros included
+   Full-load power (release 1.1) not above release 1.0's, macros included     block-power script
+   Macro clock edges             only in a cycle with an access or a core     macro-clock script
+   (release 1.1)                 reset
+   Macro clock pins              within 15 ps of release 1.0 at SS, at most   macro-pin script
+   (release 1.1)                 5 ps later at FF, at most 350 ps
    ============================= ============================================ ==============================
+
+10 Release 1.1: SRAM clock gating
+=================================
+
+Release 1.0 clocks the twelve SRAM clock pins in every cycle. The macro views
+charge 1.345 pJ on each clock edge whatever the enables, so the ten macros
+draw their clock power in every window, idle included. Release 1.1 gates each
+macro clock pin with its own access enable. It is made as a functional ECO on
+the routed database of release 1.0, so that the outline, pins and LEF of
+release 1.0 stay valid at the NPU top.
+
+10.1 Logic
+----------
+
+Each SRAM wrapper holds one ``dce_clock_gate`` per macro clock pin, twelve in
+all. Table 18 gives their enables. As for every core gate (Section 6.2), the
+enable is forced on while the core reset is asserted, and the test enable is
+``scan_en``, so shift mode clocks the macros as release 1.0 did.
+
+.. table:: Table 18. Macro clock gates
+
+   ============================== ===================== ============================
+   Wrapper                        Gate                  Enable
+   ============================== ===================== ============================
+   ``dce_sram_halo`` (8)          ``macro_gate``        ``chip_enable | ~reset_n``
+   ``dce_sram_psum`` (2)          ``read_gate``         ``read_enable | ~reset_n``
+   ``dce_sram_psum`` (2)          ``write_gate``        ``write_enable | ~reset_n``
+   ============================== ===================== ============================
+
+A macro then sees a clock edge only in a cycle that reads or writes it, and
+in that cycle it behaves as before. In the other cycles the ungated macro
+changed nothing but its read data, which the models make undefined and which
+no register uses, so the function at every port and register is unchanged.
+The gates are written with the strongest drive of the testbench's cell
+models (ICGx5), and the layout sizes them.
+
+10.2 Clock tree
+---------------
+
+Each macro clock pin hangs on the ungated ``core_clk`` tree through a BUFx12f
+of its own (Section 8.4). A gate added after that buffer would move the pin
+about 44 ps later at SS and break the hold margin of the macro inputs, so the
+gate takes the buffer's place. It is an ICGx8DC in SLVT, the fastest gate of
+the kit. The LVT one made several pins 7 to 8 ps later at FF than the buffer
+did.
+
+The gate is slower than the buffer, and its clock pin loads the tap more.
+Each pin must stay within 15 ps of its release 1.0 arrival at SS, come no more
+than 5 ps later at FF, and stay under the 350 ps cap at every corner. A gate
+whose pin leaves that window on the buffer's tap is hung on another tap of
+the ungated tree within 60 um, one that carries no other macro gate, whose
+arrival plus the gate's own branch delay comes nearest release 1.0. In the
+release 1.1 layout two gates moved: the gate of halo bank 2 of copy 1 and the
+write gate of partial-sum macro P1.
+
+The enable logic is one OR2 per gate, of the access enable and the
+active-high core reset from the nearest net of the reset tree that carries it
+inverted. The enable is checked at the gate's clock pin, one gate delay
+ahead of the macro pin, and the gate's setup at SS is close to the macro's.
+Each enable path thus loses about one gate delay against its check in release
+1.0, which leaves it over 100 ps of setup slack.
+
+10.3 ECO
+--------
+
+Release 1.0's RTL, testbench and flow stay as they are, so ``make`` still
+rebuilds its layout. The RTL change and the added testbench check are one
+patch, which make applies to a copy. The patched copy is synthesized with
+release 1.0's synthesis script, and that netlist is the reference for
+sign-off's equivalence check. The ECO script reads the final database of
+release 1.0, finds the macro clock pins and their buffers by query, puts the
+gates and their enable logic in, places only the new cells with every other
+cell locked, routes the nets that changed, repairs hold where an end misses
+the 8 ps margin, fills and writes the filled database, which the flow's final
+steps finish.
+
+The sign-off configuration of release 1.1 includes the same locked limits
+and holds release 1.0's final layout as frozen: pins, pin order, outline and
+the placement of every cell but the twelve replaced buffers.
+
+10.4 Targets of the change
+--------------------------
+
+Every target of Section 9 holds on the release 1.1 layout. In addition, the
+whole-block idle power (standard cells and macros, from the testbench's idle
+window, with the macros' Liberty power) is at most 15% of the whole-block
+full-load power, a macro clock pin toggles only in a cycle with an access or a
+core reset, and the full-load power is not above release 1.0's. The
+whole-block partial ratio is reported. The expected figures are about 1.3 mW
+of macro power when idle (leakage), and about 6 mW less at partial load,
+where the upper partial-sum macro is never accessed.
+
+10.5 Results
+------------
+
+Table 19 gives the targets of the change on the release 1.1 layout, beside
+release 1.0 (run 11, DCE run records). Power is at SS from the gate-level
+workload with the macros' Liberty power, an estimate, because the macro
+views are typical only.
+
+.. table:: Table 19. Release 1.0 against release 1.1
+
+   ======================================== ================== ==================
+   Figure                                   Release 1.0        Release 1.1
+   ======================================== ================== ==================
+   Whole block, full / partial / idle       61.6 / 54.2 /      50.5 / 35.7 /
+                                            37.9 mW            3.3 mW
+   Whole-block idle / full (limit 15%)      61.5%              6.6%
+   Whole-block partial / full               88.0%              70.7%
+   Macro power when idle                    35.7 mW            1.3 mW
+   Macro clock edges without an access      25,188 in idle     0
+   Latest macro clock pin at SS             294.9 ps           304.8 ps
+   Worst setup at SS, hold at FF            +31.8, +12.0 ps    +29.8, +11.2 ps
+   Cells added by the ECO                   --                 24 (12 removed)
+   ======================================== ================== ==================

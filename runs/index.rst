@@ -29,6 +29,8 @@ of each run that decided something is in this folder under the run's number.
    08   5e92659 whole sign-off     +31.8        0            +12.0     7 edges    0     12,777
    09   f6b8a8d release sign-off   +31.8        0            +12.0     7 edges    0     12,777
    10   f6b8a8d make signoff       +31.8        0            +12.0     7 edges    0     12,777
+   11   665b7c9 ECO, sign-off      +29.8        0            +11.2     --         0     12,784
+   12   369d64b make signoff       +29.8        0            +11.2     --         0     12,784
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -66,3 +68,14 @@ those of run 08. Run 09 is ``signoff run --release`` on the layout built in
 the working checkout; run 10 is one ``make signoff`` with the release bars
 in a clean clone. Both rebuilt the run 08 layout bit for bit. Record:
 ``06_release.rst``.
+
+Runs 11 and 12 are release 1.1, the SRAM clock-gating ECO on the final
+database of release 1.0. Run 11 built the ECO in the working checkout with
+the script of commit 691e67c, ran its own checks, wrote the record (commit
+cd1f8d2) and signed the ECO off with ``--record`` in a whole run started at
+commit 665b7c9. The commits after it up to 369d64b changed one fault's
+damage, a make prerequisite, the record and the order of the ECO's final
+steps, and no file that the layout is built from. Run 12 is one ``make
+signoff`` with the release bars in a clean clone of 369d64b, which rebuilt
+release 1.0 and the ECO and signed off both. The ECO routes only the nets that it changed, so it has no global
+route overflow of its own. Record: ``07_sram_gating.rst``.

@@ -1,0 +1,204 @@
+..
+   ===========================================================================
+   07_sram_gating.rst : SRAM clock-gating ECO, release 1.1
+   ===========================================================================
+
+=======================================
+Runs 11 and 12: SRAM clock gating (1.1)
+=======================================
+
+1 What was run
+==============
+
+Release 1.1 gates each of the twelve SRAM clock pins with its access enable
+(DCE Specification, Section 10). It is a functional ECO on the final database
+of release 1.0, which the flow rebuilt from the frozen RTL and scripts with
+the final DEF of runs 08 to 10 (SHA-256 683043a8...).
+
+- Run 11: in the working checkout, the ECO layout by ``make eco-layout``
+  (script of commit 691e67c, final DEF SHA-256 6090a327...), its views and
+  hand-off checks, the own checks of the change (``make eco-checks``), the
+  four-state and equivalence checks, and sign-off of the ECO configuration:
+  ``signoff run signoff/dce_eco.toml --only bench,placement,exceptions,
+  constrained,slack,sdc,power,size,routing --record`` for the record of
+  commit cd1f8d2, and one whole ``signoff run signoff/dce_eco.toml --record
+  -j 5``, started at commit 665b7c9. A whole run cannot take ``--release``
+  and ``--record`` together, so the release bars are run 12's.
+- Run 12: ``make signoff SIGNOFF_FLAGS="--release -j 4"`` in a clean clone of
+  commit 369d64b with an empty build folder: release 1.0 from synthesis to
+  GDS, its views, the ECO, its views, both sign-off runs with the release
+  bars and both sets of own checks. A first start of it at cd1f8d2 stopped
+  at the ECO's GDS, which the parallel make began before the final report
+  had written the DEF; 369d64b runs the two steps in turn.
+
+Each figure below names the run that made it.
+
+2 Cause and fix
+===============
+
+In release 1.0 the macro views charge 1.345 pJ on each clock edge whatever
+the enables, and every macro clock pin is clocked in every cycle. Measured
+with the macros' Liberty power on the gate-level workload, the ten macros
+drew 35.7 mW in every window, 94% of the block's idle power. The whole-block
+idle ratio was 61.5% of full load (``make base-block-power``, run 11), and
+the idle window held 2,099 clock edges without an access on each of the
+twelve pins (``make base-macro-clock``). Both checks fail on release 1.0, as
+they must.
+
+The patch gives each pin a clock gate on its access enable (DCE
+Specification, Table 18). In the layout each gate takes the place of the
+BUFx12f that hung its pin on the ungated tree (DCE Design Review, row C1).
+Three layouts led to the one released:
+
+- An LVT ICGx8DC in place of each buffer, on the buffer's tap, moved several
+  pins 7 to 8 ps later at FF in the router's extraction (macro input hold at
+  FF fell from 16.8 to 9.2 ps at halo bank 0 of copy 0), outside the 5 ps
+  budget. The SLVT
+  ICGx8DC, the fastest gate of the kit, took that to at most 5.5 ps.
+- With the SLVT gate one pin, halo bank 2 of copy 1, still came 5.5 ps later
+  at FF (``FAIL ... (FF +5.5 ps later)`` from ``checks/macro_clock_pins.py``).
+  Its tap, ``clknet_leaf_15_core_clk``, carried three of the twelve gates,
+  whose clock pins load it more than the buffers did. The script now moves a
+  gate to another tap within 60 um, one that carries no other macro gate,
+  where its pin leaves a window of 2.5 ps later at FF or 12 ps at SS in the
+  router's extraction. An early version that measured each pin after the
+  previous moves loaded a neighbour's tap and moved a pin that had been in
+  its window; every pin is now measured before any gate moves.
+- The hand-off check of the timing views found that each enable cell and its
+  output net had the same name, so that a reader of the SPEF took the net's
+  nodes for the cell's pins and dropped the parasitics of 10 of the 12
+  enable nets. The enable cells are now named ``*_gate_or``.
+
+In the released layout two gates moved in the first round (halo bank 2 of
+copy 1 to ``clknet_leaf_16_core_clk``, the write gate of P1 to
+``clknet_leaf_41_core_clk``), and the second round found every pin in its
+window. The worst hold with the gates in was 11.4 ps in the router's
+extraction, above the 8 ps margin, so hold repair did not run and no hold
+buffer was added. The ECO took 1.6 minutes on 8 threads, and two builds gave
+the same final DEF.
+
+3 Before and after
+==================
+
+Table 1 compares release 1.0 with release 1.1. Power is at SS from the
+gate-level workload, with the macros' Liberty power (``make
+base-block-power`` and ``make eco-block-power``); timing is sign-off's;
+arrivals are from ``make eco-macro-pins`` without derates. All from run 11.
+
+.. table:: Table 1. Release 1.0 against release 1.1
+
+   ======================================== ================== ==================
+   Figure                                   Release 1.0        Release 1.1
+   ======================================== ================== ==================
+   Macro power, full load                   35.710 mW          24.599 mW
+   Macro power, partial load                35.717 mW          17.283 mW
+   Macro power, idle                        35.703 mW          1.289 mW
+   Whole block, full load                   61.627 mW          50.486 mW
+   Whole block, partial load                54.226 mW          35.715 mW
+   Whole block, idle                        37.900 mW          3.346 mW
+   Whole-block idle / full (limit 15%)      61.5%              6.6%
+   Whole-block partial / full               88.0%              70.7%
+   Standard cells idle / full (limit 15%)   8.5%               7.9%
+   Standard cells partial / full (75%)      71.4%              71.2%
+   Macro clock edges without an access      66,944 full,       0 in every window
+                                            3,697 partial,
+                                            25,188 idle
+   Latest macro clock pin, SS / TT / FF     294.9 / 214.3 /    304.8 / 220.5 /
+                                            168.4 ps           172.5 ps
+   Setup, SS / TT / FF                      +31.8 / +230.9 /   +29.8 / +231.4 /
+                                            +287.7 ps          +286.9 ps
+   Hold, SS / TT / FF                       +29.4 / +18.1 /    +29.4 / +18.1 /
+                                            +12.0 ps           +11.2 ps
+   Cells added, removed, moved              --                 24, 12, 0
+   Nets rerouted (sign-off frozen)          --                 71
+   Hold buffers added                       --                 0
+   Placed cells                             69,800             69,812
+   Sign-off power at full load              80.9 mW            69.7 mW
+   ======================================== ================== ==================
+
+Release 1.0's figures for timing are those of run 09, and the sign-off power
+of both releases adds the macro power that the specification states to the
+Liberty power (DCE Design Review, row R11). The idle macro power is the
+macros' leakage, as the plan estimated (1.3 mW). At partial load the upper
+partial-sum macro draws 0.174 mW, against 5.865 mW at full load.
+
+Table 2 gives each macro clock pin's arrival, without derates, before and
+after (``make eco-macro-pins``, run 11). Every pin lies within 15 ps of
+release 1.0 at SS and at most 5 ps later at FF. The latest, halo bank 1 of
+copy 0, arrives at 304.8 ps at SS, 45 ps inside the cap.
+
+.. table:: Table 2. Macro clock pin arrival in ps, release 1.0 / 1.1
+
+   ============================ ===================== ===================== =====================
+   Pin                          SS                    TT                    FF
+   ============================ ===================== ===================== =====================
+   halo copy 0 bank 0 ``clk``   231.4 / 236.2 (+4.8)  169.6 / 173.7 (+4.1)  134.5 / 138.8 (+4.3)
+   halo copy 0 bank 1 ``clk``   294.9 / 304.8 (+10.0) 214.3 / 220.5 (+6.2)  168.4 / 172.5 (+4.1)
+   halo copy 0 bank 2 ``clk``   235.9 / 233.1 (-2.8)  174.0 / 172.8 (-1.2)  139.0 / 139.1 (+0.1)
+   halo copy 0 bank 3 ``clk``   236.9 / 233.8 (-3.1)  175.0 / 173.7 (-1.3)  140.0 / 140.1 (+0.1)
+   halo copy 1 bank 0 ``clk``   230.2 / 233.5 (+3.2)  168.5 / 171.1 (+2.6)  133.4 / 136.0 (+2.6)
+   halo copy 1 bank 1 ``clk``   230.3 / 232.3 (+2.0)  168.6 / 170.7 (+2.1)  133.7 / 136.2 (+2.5)
+   halo copy 1 bank 2 ``clk``   233.2 / 228.5 (-4.7)  171.2 / 167.5 (-3.7)  136.2 / 132.8 (-3.4)
+   halo copy 1 bank 3 ``clk``   228.1 / 227.1 (-1.0)  166.0 / 166.2 (+0.1)  130.9 / 131.9 (+1.0)
+   P0 ``rclk``                  228.2 / 229.2 (+1.0)  166.4 / 167.7 (+1.2)  131.5 / 133.1 (+1.6)
+   P0 ``wclk``                  228.2 / 229.8 (+1.6)  166.4 / 168.2 (+1.8)  131.5 / 133.7 (+2.2)
+   P1 ``rclk``                  232.2 / 229.9 (-2.3)  171.1 / 169.9 (-1.2)  136.6 / 136.1 (-0.5)
+   P1 ``wclk``                  232.0 / 227.1 (-4.9)  170.8 / 166.8 (-4.0)  136.4 / 133.0 (-3.3)
+   ============================ ===================== ===================== =====================
+
+Table 3 gives the worst setup and hold of each macro's data and control
+inputs and of its read data, from the ECO's own reports in the router's
+extraction with derates (``6_eco_macros_before.rpt`` and
+``6_eco_macros_after.rpt``, run 11). The worst hold at FF, 11.5 ps at halo
+bank 0 of copy 0, stays above the 8 ps margin, which sign-off reads as
+11.2 ps.
+
+.. table:: Table 3. Macro paths in ps, release 1.0 / 1.1
+
+   ==================== =============== =============== =============== =============== ===============
+   Macro                Input setup SS  Input hold SS   Input hold FF   Read setup SS   Read hold FF
+   ==================== =============== =============== =============== =============== ===============
+   halo copy 0 bank 0   293.1 / 294.7   89.3 / 83.8     16.8 / 11.5     147.3 / 141.7   215.7 / 217.5
+   halo copy 0 bank 1   204.8 / 209.8   103.9 / 93.5    26.7 / 22.5     100.3 / 89.8    240.6 / 242.4
+   halo copy 0 bank 2   168.9 / 165.1   131.3 / 134.3   26.3 / 25.4     116.9 / 119.9   198.2 / 197.0
+   halo copy 0 bank 3   190.1 / 185.5   139.4 / 142.8   34.3 / 33.6     115.4 / 118.9   202.6 / 201.0
+   halo copy 1 bank 0   330.8 / 331.0   95.5 / 92.0     19.7 / 16.5     143.7 / 140.1   205.9 / 206.4
+   halo copy 1 bank 1   258.1 / 258.5   103.1 / 100.5   22.7 / 19.4     168.2 / 165.6   206.9 / 206.5
+   halo copy 1 bank 2   167.2 / 161.8   102.8 / 107.7   20.4 / 23.7     123.6 / 128.4   196.3 / 191.9
+   halo copy 1 bank 3   245.9 / 238.6   112.8 / 113.8   24.0 / 23.0     131.0 / 132.1   193.4 / 192.6
+   P0                   413.6 / 410.3   87.4 / 85.8     24.2 / 21.3     598.1 / 597.5   179.0 / 178.7
+   P1                   250.6 / 245.5   104.4 / 110.3   29.1 / 33.1     592.6 / 594.9   180.0 / 178.9
+   ==================== =============== =============== =============== =============== ===============
+
+The twelve enable paths keep at least 139.9 ps of setup at SS at the gate's
+enable pin (``6_eco_enables.rpt``, run 11). At the macro pins they lost up to
+10.9 ps, from the OR2 in the path.
+
+4 Sign-off
+==========
+
+The whole runs 11 and 12 had not ended when this record was written.
+
+5 Failed or unchecked
+=====================
+
+- The whole-block power figures rest on typical-only macro views, so the
+  macros' power at SS is an estimate.
+- The macro clock check judges edges in the three workload windows on the
+  ECO netlist. The windows hold no core reset, so its reset case is judged
+  only by the bench's check on RTL and netlists, and ``scan_en`` is not seen
+  from inside the macro models: an edge that only ``scan_en`` passes counts
+  as a failure.
+- The partial-sum model's check that a read is written back runs at its
+  write clock, so with the write clock gated it is judged only at the next
+  write or at the end of a run. The check is locked and was not changed.
+- The register insertion at SS rose from 263.8 to 274.3 ps at its maximum:
+  the core reset synchronizer shares ``clknet_leaf_108_core_clk`` with the
+  gate of halo bank 1 of copy 0, whose clock pin loads the net more than the
+  buffer did. The register mean moved from 243.3 to 243.6 ps, and the
+  port skew at that synchronizer is 25.3 ps against a limit of 46.9 ps
+  (sign-off clocks, run 11).
+- The tap rule works on the router's extraction with derates, and the
+  per-pin check on an OpenROAD extraction without them. The two differed
+  by up to 2.5 ps at FF, which is why the rule keeps 2.5 ps in hand; halo
+  bank 0 of copy 0 came out 4.3 ps later at FF, 0.7 ps inside the budget.

@@ -79,8 +79,8 @@ layout-counts:
 #
 # Once release 1.0's layout and views stand, its sign-off run, its own
 # checks, the ECO's own checks and the ECO's sign-off run go side by side.
-# The ECO's sign-off run waits for the views and the release 1.0 power
-# figures that its faults read.
+# Only the ECO's own checks make release 1.0's power figures: two makes of
+# them at once wrote the same files and spoilt both.
 signoff: final
 	status=0; \
 	$(MAKE) -o final views || status=1; \
@@ -101,7 +101,7 @@ release-checks:
 	$(MAKE) eqcheck || status=1; \
 	exit $$status
 
-eco-signoff-run: eco-synth eco-views $(BASE_CHECKS_FIGURES)
+eco-signoff-run: eco-synth eco-views
 	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce_eco
 
 eco-own-checks: eco-views

@@ -223,8 +223,7 @@ build   = "python3 tests/faults/damage_def.py macro_gates_open build/flow/orfs/r
 command = "make eco-block-power CHECKS_THREADS=3"
 says    = "FAIL block_power idle/full"
 needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
-           "build/flow/orfs/results/asap7/dce/base/6_final.def",
-           "build/eco/checks/base/block_power/block_power.json"]
+           "build/flow/orfs/results/asap7/dce/base/6_final.def"]
 release = true
 
 [[fault]]

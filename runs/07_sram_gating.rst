@@ -177,7 +177,72 @@ enable pin (``6_eco_enables.rpt``, run 11). At the macro pins they lost up to
 4 Sign-off
 ==========
 
-The whole runs 11 and 12 had not ended when this record was written.
+Run 11's whole sign-off run of the ECO configuration took 112 minutes on 5
+workers, side by side with run 12, and ended as follows (lines of the
+report, notes left out but for those named):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  frozen       5 of 5 items passed
+           note: placement: frozen.except allows 12 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 23 (all): .../rtl/dce_fetch.sv:1109: bit 0 of a
+           constant inverted in 'single_mask[3] ? neighbour_d : 64'd0'
+   ERROR rtl          0 of 1 items passed, 5298 s
+           error run: nothing behind [[retimed]] changed in the random
+           cycles (u_psum.g_column[0].sum[14], u_psum.g_column[0].sum[15],
+           u_psum.g_column[0].sum[16] and 37 more); check the design's
+           clocks and each reset's level
+   PASS  goals        2 of 2 items passed
+   PASS  faults       6 of 6 items passed
+           note: 4 faults are planted only at a release
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dce_eco (not signed off): 29 passed; failed: rtl;
+           not applicable: antenna, rebuilt, levels, record
+
+The other checks (macros, routing, corners, parasitics, electrical, sdc,
+constrained and exceptions) passed as well. The figures of passed items
+come from its report: IR drop 1.77% (11.1 mV) on VDD and 1.67% on VSS at
+SS, both at partial-sum macro P0; coverage 99.683% of lines and 99.329% of
+branches; mutants 29 of 30 (survivor 23, as in release 1.0) and 20 of 20
+in control logic; sign-off power 69.72 mW, 43.76 mW of it in the macros;
+DRC no judged violation, with 34,264 markers in 14 rules that stock blocks
+break too, on 77 of 384 windows; clock slew 35.2 ps, port skew 25.3 ps.
+
+The rtl check compares the final netlist with the RTL by proof, and over
+random cycles where the proof is incomplete. The partial sums behind the
+recoded MAC registers ([[retimed]] ``u_mac.*``) rest on those cycles. Random
+inputs start no job, and the sums load only the partial-sum macro's read
+data with the MAC result. With release 1.0's read clock running every
+cycle, the macro model's read data moved in the random cycles. With the
+read clock gated by a read enable that no random cycle asserts, it stays
+still, and nothing behind the recoded registers moves. The check then
+stops, as for a stuck clock. The design's clocks and reset levels are
+release 1.0's. The full proof of the team's equivalence check stands in:
+``make eco-eqcheck`` proves the ECO's final netlist equal to the patched
+RTL (run 11: ``Verdict: EQUIVALENT (exit 0)``), and sign-off's equiv proves
+it equal to the patched copy's synthesis register by register. The item
+stays open in ``signoff/pending`` with a reason that starts with
+``tool:``, so release 1.1 is not signed off.
+
+Runs 12 and 13 had not ended when this section was written.
 
 5 Failed or unchecked
 =====================

@@ -24,16 +24,25 @@ unnamed logic light grey.
 Release 1.1 is release 1.0 with each of the twelve SRAM clock pins gated by
 its access enable, made as a functional ECO on release 1.0's routed database
 (DCE Specification, Section 10). Its outline, pins and LEF are release
-1.0's. It is built and signed off from commit **369d64b**, with this
-README and the run records at a later commit of the same design.
+1.0's. It is built from commit **369d64b**, with this README and the run
+records at a later commit of the same design. It is not signed off: one
+sign-off check stays open (below).
 
 - Run 11, in the working checkout: the ECO layout (`make eco-layout`), its
   views and hand-off checks, the own checks of the change, the four-state
   and equivalence checks, and `signoff run signoff/dce_eco.toml --record`:
-  not finished at this commit; every check that has ended so far passed (lock, size, structure, design, placement, grid, frozen, equiv, crossings, lvs, parasitics, electrical, slack, corners, coverage)
+  **SIGNOFF FAIL**, 29 checks passed and rtl failed (below), 112 minutes
 - Run 12: `make signoff SIGNOFF_FLAGS="--release -j 4"` in a clean clone of
   369d64b with an empty build folder, which rebuilds release 1.0 and the
-  ECO and signs off both: started, not finished at this commit
+  ECO and signs off both: not finished at this commit. It rebuilt both
+  layouts bit for bit (final DEFs 683043a8... and 6090a327...). Two makes of
+  release 1.0's power figures ran at once and spoilt them, so the ECO's
+  sign-off run of this run cannot start; 0e58f5d lets only the ECO's own
+  checks make them
+- Run 13: `signoff run signoff/dce_eco.toml --release` in the working
+  checkout at 0e58f5d, for the release faults of the ECO configuration: not
+  finished at this commit. With the rtl item open it cannot pass the release
+  bars
 
 **How release 1.0 is still built:** its RTL, testbench and flow are
 unchanged, so `make final` rebuilds its layout bit for bit (final DEF
@@ -50,9 +59,16 @@ only with an access or a core reset; every macro clock pin within its
 window against release 1.0; no hold buffer added; every release 1.0 target
 on the ECO layout; LEF equal to release 1.0's; shift-mode timing views timed
 at a top level; a bad input of each new check listed as a sign-off fault.
-`signoff/pending` is empty.
+`signoff/pending` holds one row, the rtl check of the ECO configuration.
 
-**Open, and known weaknesses:** The verdicts of the whole runs 11 and 12 are not in at this commit, so release 1.1 is not yet signed off. Known weaknesses, each in its run
+**Open, and known weaknesses:** release 1.1 is **not signed off**. Sign-off's
+rtl check fails on it: its random cycles start no job, and with the
+partial-sum read clock gated nothing behind the recoded MAC registers moves
+in them ("nothing behind [[retimed]] changed in the random cycles"). The
+item stands in `signoff/pending` with a reason that starts with `tool:`,
+and the team's equivalence check, which proves the ECO's final netlist equal
+to the patched RTL in full (`make eco-eqcheck`, run 11), stands in
+(`runs/07_sram_gating.rst`, Section 4). Known weaknesses, each in its run
 record: the macros' power rests on typical-only views (estimate); the
 macro clock check judges the workload windows, which hold no core reset,
 and counts an edge passed only by `scan_en` as a failure; the locked
@@ -89,13 +105,14 @@ run with its commit.
 | Scan | 8 chains, every flop | 8 chains of 2,475 flops flushed with no mismatch | met | `make eco-scan-flush`, run 11 |
 | Frozen layout | pins, pin order, outline and placement of release 1.0 | no change but the 12 excepted buffers; 24 cells added, 0 moved, 71 nets rerouted | met | sign-off frozen, run 11 |
 | Outline | 3:2 at 53% starting utilization; die at most 36,500 um2 (goal) | 232.5 x 156.6 um, 36,413 um2, as release 1.0 | met | sign-off goals and placement, run 11 |
-| Static IR drop | at most 3% per rail | not in yet | open | sign-off ir, run 11 |
+| Static IR drop | at most 3% per rail | 1.77% (11.1 mV) on VDD, 1.67% on VSS at SS | met | sign-off ir, run 11 |
 | Throughput | `bench_pass_cycles` at most 576 | 576 | met | sign-off goals, run 11 |
 | Bit-exact outputs | against the reference model | 12 of 12 runs pass on the patched RTL, synthesized and final netlists | met | sign-off bench and gatesim, run 11 |
 | Equivalence | netlists equal to the RTL | ECO's final netlist proved equal to the patched RTL and to the patched copy's synthesis | met | `make eco-eqcheck`, run 11; sign-off equiv, run 11 |
+| RTL against final netlist | register by register | sign-off rtl fails: nothing behind the recoded MAC registers moves in its random cycles; listed as `tool:` in `signoff/pending` | open | sign-off rtl, run 11 |
 | Four-state check | no control output unknown after reset | passes on the patched RTL | met | `make eco-xcheck`, run 11 |
-| DRC and LVS | no class of error beyond a stock block's | LVS 7 of 7 (run 11); DRC not in yet | open | sign-off drc and lvs, run 11 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage passed (run 11); mutants not in yet | open | sign-off coverage and mutants, run 11 |
+| DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |
 | Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11 |
 | Size | about 48,000 placed cells planned; ten macros | 69,812 placed cells (release 1.0: 69,800) | above the plan | `make eco-layout-counts`, run 11 |
 

@@ -228,21 +228,83 @@ break too, on 77 of 384 windows; clock slew 35.2 ps, port skew 25.3 ps.
 
 The rtl check compares the final netlist with the RTL by proof, and over
 random cycles where the proof is incomplete. The partial sums behind the
-recoded MAC registers ([[retimed]] ``u_mac.*``) rest on those cycles. Random
-inputs start no job, and the sums load only the partial-sum macro's read
-data with the MAC result. With release 1.0's read clock running every
-cycle, the macro model's read data moved in the random cycles. With the
-read clock gated by a read enable that no random cycle asserts, it stays
-still, and nothing behind the recoded registers moves. The check then
-stops, as for a stuck clock. The design's clocks and reset levels are
-release 1.0's. The full proof of the team's equivalence check stands in:
-``make eco-eqcheck`` proves the ECO's final netlist equal to the patched
-RTL (run 11: ``Verdict: EQUIVALENT (exit 0)``), and sign-off's equiv proves
-it equal to the patched copy's synthesis register by register. The item
-stays open in ``signoff/pending`` with a reason that starts with
-``tool:``, so release 1.1 is not signed off.
+recoded MAC registers ([[retimed]] ``u_mac.*``) rest on those cycles, and
+the check stops when none of them changes there. Random inputs start no
+job, and the sums load only the partial-sum macro's read data with the MAC
+result, so few random cycles reach them. With the read clock gated, the
+macro's read data moves only with a read enable, which random cycles
+seldom give. In run 11 none of the 40 sum bits changed. Run 13, on the same
+layout, passed the check (below) with 31 of those bits never changed, so
+the random cycles differ from run to run and the pass is marginal. The row
+that listed the item as a fault of the tool after run 11 was taken off
+``signoff/pending`` after run 13 (commit 73b0733). The full proof of the
+team's equivalence check covers the same ground: ``make eco-eqcheck``
+proves the ECO's final netlist equal to the patched RTL (runs 11 and 12:
+``Verdict: EQUIVALENT (exit 0)``), and sign-off's equiv proves it equal to
+the patched copy's synthesis register by register.
 
-Runs 12 and 13 had not ended when this section was written.
+Run 12 (``make signoff`` with the release bars in a clean clone of
+369d64b) rebuilt release 1.0 and the ECO bit for bit (final DEFs
+683043a8... and 6090a327...) in 10 minutes. Its steps gave these lines:
+
+::
+
+   PASS handoff_lef / handoff_sdc / handoff_top            (release 1.0 views)
+   PASS handoff_lef / handoff_sdc / handoff_top            (release 1.1 views)
+   PASS handoff_shift: every port's shift-mode slack through the timing
+        views within 3.0 ps of the netlist with its parasitics
+   PASS handoff_lef_release: the abstract can replace the earlier release's
+   PASS  SLVT share 5.4% of 69812 cells, gated flops 99.6%   (release 1.1)
+   PASS macro_clock: 12 macro clock pins clocked only for an access or a
+        core reset
+   PASS insertion_delay: 3 corners within 350 ps            (both releases)
+   PASS scan_flush: 8 chains shifted at 100 MHz in shift mode (both)
+   PASS power_ratios idle/full 8.5%, partial/full 71.4%     (release 1.0)
+   PASS block_power idle/full 6.6% (limit 15%)
+   PASS block_power full 50.486 mW, release 1.0 61.627 mW (-18.1%)
+   PASS macro_clock_pins: 12 pins within 15 ps at SS, at most 5 ps later
+        at FF and under 350 ps
+   XCHECK PASS                                              (both releases)
+   Verdict: EQUIVALENT (exit 0)                             (both releases)
+   FAIL block_power: no macro found in the layout
+   make[1]: Target 'eco-signoff-run' not remade because of errors.
+
+The ECO's sign-off run did not start in run 12. Its make target waited for
+release 1.0's whole-block power figures, which the ECO's own checks made
+too, and the two makes of them at once wrote the same files: the first
+read a spoilt power report (``no macro found``) and failed, and the
+second, later, gave the expected figures (``FAIL block_power idle/full
+61.5%``, the release 1.0 figure that the ECO is compared with). Commit
+0e58f5d leaves those figures to the ECO's own checks alone. Run 12 was not
+repeated after it, for lack of time. Release 1.0's sign-off run in run 12 ended in ``SIGNOFF PASS dce: 30
+passed; not applicable: frozen, antenna, rebuilt, levels``, with the release
+bars, faults 14 of 14 and record 22 of 22, so release 1.0's configuration
+still passes on release 1.0's layout. Run 12 took 185 minutes, and its make
+ended with an error from the ECO's sign-off target alone.
+
+Run 13 is ``signoff run signoff/dce_eco.toml --release -j 6`` in the working
+checkout (started at 369d64b with the rtl row pending), for the release bars
+and the release faults of the ECO configuration. By the time this record was written it
+had passed 29 checks (lock, size, structure, design, placement, grid,
+frozen, equiv, crossings, lvs, parasitics, electrical, slack, corners,
+coverage, macros, exceptions, constrained, clocks, sdc, bench, routing,
+power, gatesim, ir, drc, mutants, rtl and goals among them) with none
+failed, and the rtl check ended as follows:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 4658 s
+           note: behind [[retimed]], and never changed in the random cycles:
+           u_psum.g_column[0].sum[15], u_psum.g_column[1].sum[14],
+           u_psum.g_column[1].sum[15], ... and 26 more
+           note: not a full proof: 223 of 59911 compare points rest on
+           20000 random cycles
+
+Its faults check, which plants the four release faults (idle gates held
+open for the standard-cell ratios, macro gates held open for the block
+power and the macro clock edges, and a damaged shift view), had not ended.
+No whole sign-off run of release 1.1 has so far ended in SIGNOFF PASS.
+
 
 5 Failed or unchecked
 =====================

@@ -31,6 +31,7 @@ of each run that decided something is in this folder under the run's number.
    10   f6b8a8d make signoff       +31.8        0            +12.0     7 edges    0     12,777
    11   665b7c9 ECO, sign-off      +29.8        0            +11.2     --         0     12,784
    12   369d64b make signoff       +29.8        0            +11.2     --         0     12,784
+   13   369d64b release sign-off   +29.8        0            +11.2     --         0     12,784
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -77,5 +78,8 @@ commit 665b7c9. The commits after it up to 369d64b changed one fault's
 damage, a make prerequisite, the record and the order of the ECO's final
 steps, and no file that the layout is built from. Run 12 is one ``make
 signoff`` with the release bars in a clean clone of 369d64b, which rebuilt
-release 1.0 and the ECO and signed off both. The ECO routes only the nets that it changed, so it has no global
+release 1.0 and the ECO, signed off release 1.0 (SIGNOFF PASS) and ran
+every own check of both, but did not start the ECO's sign-off run. Run 13
+is ``signoff run signoff/dce_eco.toml --release`` on the run 11 layout in
+the working checkout; its faults check had not ended when it was recorded. The ECO routes only the nets that it changed, so it has no global
 route overflow of its own. Record: ``07_sram_gating.rst``.

@@ -25,33 +25,39 @@ Release 1.1 is release 1.0 with each of the twelve SRAM clock pins gated by
 its access enable, made as a functional ECO on release 1.0's routed database
 (DCE Specification, Section 10). Its outline, pins and LEF are release
 1.0's. It is built from commit **369d64b**, with this README and the run
-records at a later commit of the same design. It is not signed off: one
-sign-off check stays open (below).
+records at later commits of the same design. No whole sign-off run of
+release 1.1 has yet ended in SIGNOFF PASS: every check of its configuration
+passed in run 11 or run 13, but run 11 stopped at rtl, run 13 had not ended
+at this commit, and the clean-checkout run 12 did not start the ECO's
+sign-off run.
 
-- Run 11, in the working checkout: the ECO layout (`make eco-layout`), its
-  views and hand-off checks, the own checks of the change, the four-state
-  and equivalence checks, and `signoff run signoff/dce_eco.toml --record`:
-  **SIGNOFF FAIL**, 29 checks passed and rtl failed (below), 112 minutes
+- Run 11, in the working checkout (started at 665b7c9; ECO script of
+  691e67c): the ECO layout (`make eco-layout`), its views and hand-off
+  checks, the own checks of the change, the four-state and equivalence
+  checks, and `signoff run signoff/dce_eco.toml --record`: **SIGNOFF FAIL**,
+  29 checks passed and rtl stopped (below), 112 minutes
 - Run 12: `make signoff SIGNOFF_FLAGS="--release -j 4"` in a clean clone of
-  369d64b with an empty build folder, which rebuilds release 1.0 and the
-  ECO and signs off both: not finished at this commit. It rebuilt both
-  layouts bit for bit (final DEFs 683043a8... and 6090a327...). Two makes of
-  release 1.0's power figures ran at once and spoilt them, so the ECO's
-  sign-off run of this run cannot start; 0e58f5d lets only the ECO's own
-  checks make them
-- Run 13: `signoff run signoff/dce_eco.toml --release` in the working
-  checkout at 0e58f5d, for the release faults of the ECO configuration: not
-  finished at this commit. With the rtl item open it cannot pass the release
-  bars
+  369d64b with an empty build folder. It rebuilt release 1.0 and the ECO bit
+  for bit (final DEFs 683043a8... and 6090a327...), and every own check,
+  hand-off check, four-state check and equivalence check of both releases
+  passed. Release 1.0's sign-off run: **SIGNOFF PASS** with the release
+  bars, 30 checks passed, 14 of 14 faults, record 22 of 22 (run 12 took 185
+  minutes). The ECO's
+  sign-off run did not start: two makes of release 1.0's power figures ran at
+  once and spoilt them (fixed in 0e58f5d, not rerun)
+- Run 13: `signoff run signoff/dce_eco.toml --release -j 6` in the working
+  checkout on the same layout: 29 checks passed, rtl included (7 of 7), and none failed;
+  its faults check, with the four release faults, had not ended at this
+  commit
 
 **How release 1.0 is still built:** its RTL, testbench and flow are
 unchanged, so `make final` rebuilds its layout bit for bit (final DEF
-SHA-256 683043a8..., as in runs 08 to 10 and 12), `make views` its views, and
+SHA-256 683043a8..., as in runs 08 to 12), `make views` its views, and
 `signoff run signoff/dce.toml` signs it off. The change exists only as
 `eco/sram_clock_gating.patch`, which make applies to a copy in
 `build/eco/source`, and as `eco/sram_clock_gates.tcl`, which runs on
 release 1.0's final database. Release 1.0 was commit f6b8a8d (runs 09 and
-10, `runs/06_release.rst`).
+10, `runs/06_release.rst`); its picture is `doc/images/dce_placed.png`.
 
 **Closed:** whole-block idle power 6.6% of full load with the macros (61.5%
 in release 1.0); full-load power 50.5 mW against 61.6 mW; macro clock edges
@@ -59,26 +65,26 @@ only with an access or a core reset; every macro clock pin within its
 window against release 1.0; no hold buffer added; every release 1.0 target
 on the ECO layout; LEF equal to release 1.0's; shift-mode timing views timed
 at a top level; a bad input of each new check listed as a sign-off fault.
-`signoff/pending` holds one row, the rtl check of the ECO configuration.
+`signoff/pending` is empty.
 
-**Open, and known weaknesses:** release 1.1 is **not signed off**. Sign-off's
-rtl check fails on it: its random cycles start no job, and with the
-partial-sum read clock gated nothing behind the recoded MAC registers moves
-in them ("nothing behind [[retimed]] changed in the random cycles"). The
-item stands in `signoff/pending` with a reason that starts with `tool:`,
-and the team's equivalence check, which proves the ECO's final netlist equal
-to the patched RTL in full (`make eco-eqcheck`, run 11), stands in
-(`runs/07_sram_gating.rst`, Section 4). Known weaknesses, each in its run
-record: the macros' power rests on typical-only views (estimate); the
-macro clock check judges the workload windows, which hold no core reset,
-and counts an edge passed only by `scan_en` as a failure; the locked
+**Open, and known weaknesses:** release 1.1 is **not signed off** by one
+whole run (above). Sign-off's rtl check is
+marginal on release 1.1: the partial sums behind the recoded MAC registers
+move in few of its random cycles, since random inputs start no job and the
+gated read clock keeps the macro's read data still. It stopped in run 11
+(none of 40 bits changed) and passed in run 13 (31 never changed); the
+team's equivalence check proves the final netlist equal to the patched RTL
+in full (`runs/07_sram_gating.rst`, Section 4). Known weaknesses, each in
+its run record: the macros' power rests on typical-only views (estimate);
+the macro clock check judges the workload windows, which hold no core
+reset, and counts an edge passed only by `scan_en` as a failure; the locked
 partial-sum model's write-back check runs at its now gated write clock, so
 it is judged at the next write; the core reset synchronizer shares a tap
 with a macro gate and arrives 10.5 ps later than in release 1.0 (274.3 ps
 at SS); halo bank 0 of copy 0 comes 4.3 ps later at FF, 0.7 ps inside its
-budget; the weaknesses of release 1.0 below remain (mutant 23 argued
-equivalent without a proof, 204 of 59,896 rtl compare points on random
-cycles, gating checks judged on RTL only).
+budget; the weaknesses of release 1.0 remain (mutant 23 argued equivalent
+without a proof, compare points of the rtl check on random cycles, gating
+checks judged on RTL only).
 
 ## Targets and results
 
@@ -109,7 +115,7 @@ run with its commit.
 | Throughput | `bench_pass_cycles` at most 576 | 576 | met | sign-off goals, run 11 |
 | Bit-exact outputs | against the reference model | 12 of 12 runs pass on the patched RTL, synthesized and final netlists | met | sign-off bench and gatesim, run 11 |
 | Equivalence | netlists equal to the RTL | ECO's final netlist proved equal to the patched RTL and to the patched copy's synthesis | met | `make eco-eqcheck`, run 11; sign-off equiv, run 11 |
-| RTL against final netlist | register by register | sign-off rtl fails: nothing behind the recoded MAC registers moves in its random cycles; listed as `tool:` in `signoff/pending` | open | sign-off rtl, run 11 |
+| RTL against final netlist | register by register | passed in run 13 (223 of 59,911 compare points on random cycles, 31 partial-sum bits never moved); stopped in run 11 (none moved) | marginal | sign-off rtl, runs 11 and 13 |
 | Four-state check | no control output unknown after reset | passes on the patched RTL | met | `make eco-xcheck`, run 11 |
 | DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |

@@ -35,15 +35,21 @@ def read_stamp(folder):
         return json.load(stamp)
 
 
-def check_stamp(stamp, def_file):
-    """The traces must come from exactly this layout."""
+def check_stamp(stamp, def_file, folder):
+    """The traces must come from exactly this layout and lie in this folder.
+
+    A copy of the build folder may hold the stamp without the traces, while
+    the paths that the stamp records still lead to the original's.
+    """
     if stamp is None:
         raise CheckError("no traces of the workload")
     if stamp.get("sha256") != digest(def_file):
         raise CheckError(f"the traces were made from {stamp.get('layout')}, not from {def_file}")
     for window in WINDOWS:
-        if not os.path.isfile(stamp["traces"][window]):
-            raise CheckError(f"trace {stamp['traces'][window]} is missing")
+        trace = os.path.join(folder, os.path.basename(stamp["traces"][window]))
+        if not os.path.isfile(trace):
+            raise CheckError(f"trace {trace} is missing")
+        stamp["traces"][window] = trace
     return stamp
 
 
@@ -81,7 +87,7 @@ def workload_traces(def_file, folder, threads):
     with open(os.path.join(folder, "lock"), "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         try:
-            return check_stamp(read_stamp(folder), def_file), False
+            return check_stamp(read_stamp(folder), def_file, folder), False
         except (CheckError, KeyError, ValueError):
             pass
 

@@ -300,9 +300,26 @@ failed, and the rtl check ended as follows:
            note: not a full proof: 223 of 59911 compare points rest on
            20000 random cycles
 
-Its faults check, which plants the four release faults (idle gates held
-open for the standard-cell ratios, macro gates held open for the block
-power and the macro clock edges, and a damaged shift view), had not ended.
+It ended as follows, after 130 minutes:
+
+::
+
+   ERROR faults       9 of 10 items passed, 3089 s
+           error eco_idle_gates_open: the command fails without the fault:
+           make[1]: *** [checks/checks.mk:25: power-ratios] Error 1
+   PASS  record       22 of 22 items passed
+   SIGNOFF FAIL dce_eco (not signed off): 30 passed; failed: faults;
+           not applicable: antenna, rebuilt, levels
+
+The fault's clean copy of the build folder held the stamp of the workload
+traces without the traces, which are over 1 MB and not copied, while the
+stamp's recorded paths still led to the original folder. The traces were
+taken as present, and the power-ratio script found none
+(``FAIL power_ratios: no trace .../build/eco/checks/traces/full.vcd``).
+The next commit checks the traces in the folder asked for, so a copy
+simulates them again; it was seen to refuse a copied stamp, and the fault
+was not run again. The other nine faults were caught, the three other
+release faults among them.
 No whole sign-off run of release 1.1 has so far ended in SIGNOFF PASS.
 
 

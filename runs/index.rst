@@ -81,5 +81,6 @@ signoff`` with the release bars in a clean clone of 369d64b, which rebuilt
 release 1.0 and the ECO, signed off release 1.0 (SIGNOFF PASS) and ran
 every own check of both, but did not start the ECO's sign-off run. Run 13
 is ``signoff run signoff/dce_eco.toml --release`` on the run 11 layout in
-the working checkout; its faults check had not ended when it was recorded. The ECO routes only the nets that it changed, so it has no global
+the working checkout: 30 checks passed, and faults failed 9 of 10 on a
+copied trace stamp without its traces. The ECO routes only the nets that it changed, so it has no global
 route overflow of its own. Record: ``07_sram_gating.rst``.

@@ -27,8 +27,8 @@ its access enable, made as a functional ECO on release 1.0's routed database
 1.0's. It is built from commit **369d64b**, with this README and the run
 records at later commits of the same design. No whole sign-off run of
 release 1.1 has yet ended in SIGNOFF PASS: every check of its configuration
-passed in run 11 or run 13, but run 11 stopped at rtl, run 13 had not ended
-at this commit, and the clean-checkout run 12 did not start the ECO's
+passed in run 11 or run 13, but run 11 stopped at rtl, run 13 failed one
+fault's clean run, and the clean-checkout run 12 did not start the ECO's
 sign-off run.
 
 - Run 11, in the working checkout (started at 665b7c9; ECO script of
@@ -46,9 +46,10 @@ sign-off run.
   sign-off run did not start: two makes of release 1.0's power figures ran at
   once and spoilt them (fixed in 0e58f5d, not rerun)
 - Run 13: `signoff run signoff/dce_eco.toml --release -j 6` in the working
-  checkout on the same layout: 29 checks passed, rtl included (7 of 7), and none failed;
-  its faults check, with the four release faults, had not ended at this
-  commit
+  checkout on the same layout: **SIGNOFF FAIL**, 30 checks passed (rtl 7
+  of 7, record 22 of 22) and faults 9 of 10: the clean run of
+  `eco_idle_gates_open` found a copied trace stamp without its traces
+  (fixed in the next commit, not rerun)
 
 **How release 1.0 is still built:** its RTL, testbench and flow are
 unchanged, so `make final` rebuilds its layout bit for bit (final DEF

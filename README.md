@@ -66,7 +66,7 @@ only with an access or a core reset; every macro clock pin within its
 window against release 1.0; no hold buffer added; every release 1.0 target
 on the ECO layout; LEF equal to release 1.0's; shift-mode timing views timed
 at a top level; a bad input of each new check listed as a sign-off fault.
-`signoff/pending` is empty.
+`signoff/pending` holds one row: the `eco_idle_gates_open` fault, open until it runs again after the fix of its trace copy.
 
 **Open, and known weaknesses:** release 1.1 is **not signed off** by one
 whole run (above). Sign-off's rtl check is

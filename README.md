@@ -26,10 +26,9 @@ its access enable, made as a functional ECO on release 1.0's routed database
 (DCE Specification, Section 10). Its outline, pins and LEF are release
 1.0's. It is built from commit **369d64b**, with this README and the run
 records at later commits of the same design. No whole sign-off run of
-release 1.1 has yet ended in SIGNOFF PASS: every check of its configuration
-passed in run 11 or run 13, but run 11 stopped at rtl, run 13 failed one
-fault's clean run, and the clean-checkout run 12 did not start the ECO's
-sign-off run.
+release 1.1 has yet ended in SIGNOFF PASS: run 11 stopped at rtl, run 13
+passed rtl but failed the clean run of one release fault, and the
+clean-checkout run 12 did not start the ECO's sign-off run.
 
 - Run 11, in the working checkout (started at 665b7c9; ECO script of
   691e67c): the ECO layout (`make eco-layout`), its views and hand-off
@@ -89,9 +88,11 @@ checks judged on RTL only).
 
 ## Targets and results
 
-Figures are from the release 1.1 layout (run 11 layout, rebuilt in run 12
-at commit 369d64b). Sign-off figures are from run 11 and own-check figures
-from the own checks of run 11, unless named. `runs/index.rst` lists every
+Figures are from the release 1.1 layout (run 11 layout, rebuilt bit for bit
+in run 12 at commit 369d64b). Sign-off figures are from run 11 (whole run
+started at commit 665b7c9, ECO script of 691e67c) and own-check figures from
+the own checks of run 11 on that layout, unless named; run 13 is at 369d64b
+on the same layout. `runs/index.rst` lists every
 run with its commit.
 
 | Target | Specification | Result | Status | Source |
@@ -121,6 +122,7 @@ run with its commit.
 | DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |
 | Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11 |
+| Sign-off faults | each listed fault fails its check | 9 of 10 caught with the release bars; the clean run of `eco_idle_gates_open` failed on a copied trace stamp (fixed in 3a86c4f, not rerun; in `signoff/pending`); 6 of 6 without the release bars in run 11 | open | sign-off faults, runs 11 and 13 |
 | Size | about 48,000 placed cells planned; ten macros | 69,812 placed cells (release 1.0: 69,800) | above the plan | `make eco-layout-counts`, run 11 |
 
 Sign-off's power check gives 69.7 mW at full load for release 1.1 (80.9 mW

@@ -79,8 +79,10 @@ layout-counts:
 #
 # Once release 1.0's layout and views stand, its sign-off run, its own
 # checks, the ECO's own checks and the ECO's sign-off run go side by side.
-# Only the ECO's own checks make release 1.0's power figures: two makes of
-# them at once wrote the same files and spoilt both.
+# The ECO's workload traces and release 1.0's power figures are made once,
+# by this make, before the ECO's two steps start: two makes of them at once
+# wrote the same files and spoilt both, and a fault copied before they
+# existed made them again and ran out of time.
 signoff: final
 	status=0; \
 	$(MAKE) -o final views || status=1; \
@@ -101,10 +103,10 @@ release-checks:
 	$(MAKE) eqcheck || status=1; \
 	exit $$status
 
-eco-signoff-run: eco-synth eco-views
+eco-signoff-run: eco-synth eco-views eco-figures
 	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce_eco
 
-eco-own-checks: eco-views
+eco-own-checks: eco-views eco-figures
 	status=0; \
 	$(MAKE) eco-handoff-checks || status=1; \
 	$(MAKE) eco-checks || status=1; \

@@ -14,7 +14,8 @@ BASE_CHECKS_TRACES   = $(ECO_CHECKS_BUILD)/base/traces
 BASE_CHECKS_FIGURES  = $(ECO_CHECKS_BUILD)/base/block_power/block_power.json
 
 .PHONY: eco-checks eco-traces eco-layout-counts eco-power-ratios eco-block-power eco-macro-clock \
-        eco-insertion-delay eco-scan-flush eco-macro-pins base-traces base-block-power base-macro-clock
+        eco-insertion-delay eco-scan-flush eco-macro-pins eco-figures base-traces base-block-power \
+        base-macro-clock
 
 eco-checks: eco-layout-counts eco-power-ratios eco-block-power eco-macro-clock eco-insertion-delay eco-scan-flush \
             eco-macro-pins
@@ -54,6 +55,14 @@ eco-macro-pins:
 eco-traces:
 	python3 checks/workload_traces.py $(ECO_CHECKS_LAYOUT) --build $(ECO_CHECKS_TRACES) \
 		--threads $(CHECKS_THREADS)
+
+# The ECO's traces and release 1.0's figures, made once before the ECO's
+# sign-off run and its own checks start. A sign-off fault runs in a copy of
+# the project that holds the build folder's small files as they stand when
+# the fault starts, and the traces only where the fault names them, so a
+# copy made before these exist simulates and extracts both layouts again.
+eco-figures: eco-layout
+	$(MAKE) --no-print-directory eco-traces $(BASE_CHECKS_FIGURES)
 
 eco-block-power: eco-traces $(BASE_CHECKS_FIGURES)
 	python3 checks/block_power.py $(ECO_CHECKS_LAYOUT) --traces $(ECO_CHECKS_TRACES) \

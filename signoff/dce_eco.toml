@@ -208,13 +208,19 @@ needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
 
 # Power ratios, block power and macro clock edges. Each runs the gate-level
 # workload on the damaged copy for about an hour, so these run only with
-# --release.
+# --release. The clean run reads the ECO's traces, which a copy holds only
+# where a fault names them; without them it simulated the workload again
+# and ran out of time. The damaged layout's digest differs from the one
+# that the traces were made from, so the damaged run simulates its own.
 [[fault]]
 name    = "eco_idle_gates_open"
 build   = "python3 tests/faults/damage_def.py idle_gates_open build/flow/orfs/results/asap7/dce/eco/6_final.def"
 command = "make eco-power-ratios CHECKS_THREADS=3"
 says    = "FAIL power_ratios idle/full"
-needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def"]
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
+           "build/eco/checks/traces/full.vcd",
+           "build/eco/checks/traces/partial.vcd",
+           "build/eco/checks/traces/idle.vcd"]
 release = true
 
 [[fault]]
@@ -223,7 +229,10 @@ build   = "python3 tests/faults/damage_def.py macro_gates_open build/flow/orfs/r
 command = "make eco-block-power CHECKS_THREADS=3"
 says    = "FAIL block_power idle/full"
 needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
-           "build/flow/orfs/results/asap7/dce/base/6_final.def"]
+           "build/flow/orfs/results/asap7/dce/base/6_final.def",
+           "build/eco/checks/traces/full.vcd",
+           "build/eco/checks/traces/partial.vcd",
+           "build/eco/checks/traces/idle.vcd"]
 release = true
 
 [[fault]]
@@ -231,7 +240,10 @@ name    = "macro_gates_open_edges"
 build   = "python3 tests/faults/damage_def.py macro_gates_open build/flow/orfs/results/asap7/dce/eco/6_final.def"
 command = "make eco-macro-clock CHECKS_THREADS=3"
 says    = "FAIL macro_clock idle edges without access"
-needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def"]
+needs   = ["build/flow/orfs/results/asap7/dce/eco/6_final.def",
+           "build/eco/checks/traces/full.vcd",
+           "build/eco/checks/traces/partial.vcd",
+           "build/eco/checks/traces/idle.vcd"]
 release = true
 
 # Macro clock pins against release 1.0 (DCE Design Review, row C1): the gate

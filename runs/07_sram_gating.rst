@@ -3,9 +3,9 @@
    07_sram_gating.rst : SRAM clock-gating ECO, release 1.1
    ===========================================================================
 
-=======================================
-Runs 11 and 12: SRAM clock gating (1.1)
-=======================================
+===========================================
+Runs 11 to 17: SRAM clock gating (1.1)
+===========================================
 
 1 What was run
 ==============
@@ -30,6 +30,20 @@ the final DEF of runs 08 to 10 (SHA-256 683043a8...).
   bars and both sets of own checks. A first start of it at cd1f8d2 stopped
   at the ECO's GDS, which the parallel make began before the final report
   had written the DEF; 369d64b runs the two steps in turn.
+- Run 13: ``signoff run signoff/dce_eco.toml --release -j 6`` in the working
+  checkout on the run 11 layout.
+- Run 14: ``make signoff SIGNOFF_FLAGS="--release -j 4"`` in a clean clone of
+  commit 8c7e555 with an empty build folder, as run 12.
+- Runs 15 and 16: ``signoff run signoff/dce_eco.toml --record`` in the
+  working checkout at 8c7e555 on the run 11 layout, with 4 and 3 workers.
+- Run 17: ``signoff run signoff/dce_eco.toml --release -j 6`` in run 14's
+  clone, on its clean-built layouts and figures, with the configuration and
+  make files of commit 7ca5c5a.
+
+The commits from 369d64b to 7ca5c5a changed the run records, the open
+list, a trace check, the make order of the ECO's figures and the inputs of
+three faults, and no file that either layout is built from: both final
+DEFs of run 14 equal run 11's.
 
 Each figure below names the run that made it.
 
@@ -320,12 +334,123 @@ The next commit checks the traces in the folder asked for, so a copy
 simulates them again; it was seen to refuse a copied stamp, and the fault
 was not run again. The other nine faults were caught, the three other
 release faults among them.
-No whole sign-off run of release 1.1 has so far ended in SIGNOFF PASS.
+
+Run 14 is ``make signoff SIGNOFF_FLAGS="--release -j 4"`` in a clean clone
+of 8c7e555 with an empty build folder, 191 minutes. It rebuilt release 1.0
+and the ECO bit for bit (final DEFs 683043a8... and 6090a327...), and every
+own check, hand-off check, four-state check and equivalence check of both
+releases passed (the same figures as run 12: block power 6.6% and 50.486
+mW against 61.627 mW, standard-cell ratios 7.9% and 71.2%, 12 macro pins
+within their budget, 12 macro clock pins clocked only for an access or a
+core reset, LEF equal to release 1.0's, shift views within 2.23 ps at SS
+and 1.73 ps at FF, ``XCHECK PASS`` and ``Verdict: EQUIVALENT`` for both).
+Its two sign-off runs ended as follows:
+
+::
+
+   PASS  faults       14 of 14 items passed, 5518 s
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS dce: 30 passed; not applicable: frozen, antenna, rebuilt,
+           levels
+
+   ERROR rtl          0 of 1 items passed, 5249 s
+           error run: nothing behind [[retimed]] changed in the random
+           cycles (u_psum.g_column[0].sum[14], u_psum.g_column[0].sum[15],
+           u_psum.g_column[0].sum[16] and 37 more); check the design's
+           clocks and each reset's level
+   ERROR faults       9 of 10 items passed, 5072 s
+           error macro_gates_open_power: bash had not finished after 60
+           minutes (patience = 3 triples every time-out)
+   PASS  record       22 of 22 items passed
+   SIGNOFF FAIL dce_eco (not signed off): 29 passed; failed: rtl, faults;
+           not applicable: antenna, rebuilt, levels
+
+The fault ``eco_idle_gates_open``, which failed in run 13 on a copied trace
+stamp, was caught. The clean run of ``macro_gates_open_power`` started 87
+minutes into the ECO's run, when the ECO's own checks, side by side with
+it, had not yet written release 1.0's whole-block power figures (they did
+so 31 minutes later). Its copy of the project held neither those figures
+nor the ECO's traces, which are over 1 MB and not copied, so it simulated
+the workload on both layouts and extracted both, under the load of both
+sign-off runs, and ran out of its 60 minutes. Commit 7ca5c5a makes the
+ECO's traces and release 1.0's figures once, before the ECO's sign-off run
+and its own checks start (``eco-figures``), and names the ECO's traces
+under ``needs`` for the three trace faults, so the clean run reads them and
+only the damaged layout is simulated again.
+
+Run 15, a whole ``--record`` run of the ECO configuration in the working
+checkout beside run 14, passed every check up to goals (rtl 7 of 7) and
+was then stopped by the kernel for lack of memory, with three sign-off runs
+and their simulations on the 47 GB machine; it wrote no record. Run 16
+repeated it with 3 workers, beside run 17, after 110 minutes:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 4788 s
+           note: behind [[retimed]], and never changed in the random cycles:
+           u_psum.g_column[1].sum[14], ... and 25 more
+   PASS  faults       6 of 6 items passed, 1286 s
+           note: 4 faults are planted only at a release
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dce_eco: 30 passed; not applicable: antenna, rebuilt,
+           levels, record
+
+Its figures equal run 11's, so the record file did not change: setup
++29.81 ps, hold +11.19 ps, power 69.722 mW, 61,228 cells in the patched
+copy's synthesis, cell area 12,784 um2, wire length 442,450 um.
+
+Run 17 is the release run of the ECO configuration on run 14's
+clean-built layouts and figures, with commit 7ca5c5a's configuration and
+make files, beside run 16. The clean run of ``macro_gates_open_power``
+read the ECO's traces and release 1.0's figures and took 16 minutes, where
+it had run out of 60 in run 14. The run ended as follows, after 108
+minutes:
+
+::
+
+   PASS  frozen       5 of 5 items passed
+           note: placement: frozen.except allows 12 changes
+   PASS  rtl          7 of 7 items passed, 3647 s
+           note: behind [[retimed]], and never changed in the random cycles:
+           u_psum.g_column[0].sum[15], ... and 26 more
+   PASS  faults       10 of 10 items passed, 2822 s
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS dce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release 1.1 is so signed off with the release bars (run 17) and with a
+record (run 16), and release 1.0 on its own layout (runs 12 and 14). The
+one ``make signoff`` from a clean checkout that gives SIGNOFF PASS for both
+configurations has not been run since 7ca5c5a: in run 14 the ECO's run
+failed on the rtl check and on the fault that 7ca5c5a mends.
+
+The rtl check has now run six times on the same RTL and layout: it stopped
+in runs 11 and 14 with none of the 40 partial-sum bits changed, and passed
+in runs 13, 15, 16 and 17 with 30 or 31 of them never changed, a different
+set in run 16. Its random cycles differ from run to run, and a job that
+moves the sums starts in few of them. Both stops came in runs where the
+ECO's sign-off run went side by side with release 1.0's inside one make,
+but run 15 passed under the same load, so the load is not shown to be the
+cause. The item stands in ``signoff/pending`` as a fault of the tool: its
+verdict on unchanged inputs is not repeatable. ``make eco-eqcheck`` stands
+in, which proves the ECO's final netlist equal to the patched RTL in full
+(``Verdict: EQUIVALENT (exit 0)``, runs 11, 12 and 14).
 
 
 5 Failed or unchecked
 =====================
 
+- No single ``make signoff`` from a clean checkout has yet given SIGNOFF
+  PASS for both configurations. In run 14 release 1.0 passed and the ECO
+  failed on rtl and on one fault; the fault's fix (7ca5c5a) was run only
+  in run 17, on run 14's clean-built tree, and the new make order
+  (``eco-figures`` ahead of the ECO's two steps) has not run in a clean
+  checkout.
+- Sign-off's rtl check gives different verdicts on the same inputs (runs
+  11 and 14 stopped, 13, 15, 16 and 17 passed). It stands in
+  ``signoff/pending`` as a fault of the tool, and the team's equivalence
+  check stands in.
+- Three sign-off runs at once, with their simulations, ran the 47 GB
+  machine out of memory (run 15). Two at once did not.
 - The whole-block power figures rest on typical-only macro views, so the
   macros' power at SS is an estimate.
 - The macro clock check judges edges in the three workload windows on the

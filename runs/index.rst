@@ -32,6 +32,10 @@ of each run that decided something is in this folder under the run's number.
    11   665b7c9 ECO, sign-off      +29.8        0            +11.2     --         0     12,784
    12   369d64b make signoff       +29.8        0            +11.2     --         0     12,784
    13   369d64b release sign-off   +29.8        0            +11.2     --         0     12,784
+   14   8c7e555 make signoff       +29.8        0            +11.2     --         0     12,784
+   15   8c7e555 ECO, sign-off      +29.8        0            +11.2     --         0     12,784
+   16   8c7e555 ECO, sign-off      +29.8        0            +11.2     --         0     12,784
+   17   7ca5c5a release sign-off   +29.8        0            +11.2     --         0     12,784
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -82,5 +86,15 @@ release 1.0 and the ECO, signed off release 1.0 (SIGNOFF PASS) and ran
 every own check of both, but did not start the ECO's sign-off run. Run 13
 is ``signoff run signoff/dce_eco.toml --release`` on the run 11 layout in
 the working checkout: 30 checks passed, and faults failed 9 of 10 on a
-copied trace stamp without its traces. The ECO routes only the nets that it changed, so it has no global
-route overflow of its own. Record: ``07_sram_gating.rst``.
+copied trace stamp without its traces. Run 14 is one ``make signoff`` with
+the release bars in a clean clone of 8c7e555, which rebuilt both layouts
+bit for bit, signed off release 1.0 (SIGNOFF PASS) and ran every own check
+of both; the ECO's sign-off run failed on rtl and on one release fault that
+ran out of time. Runs 15 and 16 are whole ``signoff run
+signoff/dce_eco.toml --record`` runs in the working checkout on the run 11
+layout: run 15 was stopped by the kernel for lack of memory after its
+goals check, and run 16 ended in SIGNOFF PASS. Run 17 is ``signoff run
+signoff/dce_eco.toml --release`` on run 14's clean-built layout with the
+fault inputs of commit 7ca5c5a. The ECO routes only the nets that it
+changed, so it has no global route overflow of its own. Record:
+``07_sram_gating.rst``.

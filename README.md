@@ -77,8 +77,8 @@ only with an access or a core reset; every macro clock pin within its
 window against release 1.0; no hold buffer added; every release 1.0 target
 on the ECO layout; LEF equal to release 1.0's; shift-mode timing views timed
 at a top level; a bad input of each new check listed as a sign-off fault and
-caught (runs 14 and 17); whole sign-off runs of release 1.1 with the release
-bars (run 17) and with a record (run 16).
+caught (run 17; 9 of 10 in run 14); whole sign-off runs of release 1.1 with
+the release bars (run 17) and with a record (run 16).
 `signoff/pending` holds one row, `dce_eco:rtl`, as a fault of the tool (below).
 
 **Open, and known weaknesses:** the one clean-checkout `make signoff`

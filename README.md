@@ -140,7 +140,8 @@ run with its commit.
 | DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |
 | Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11 |
-| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars; 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, runs 17 and 16; run 14 |
+| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars; 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 17 (7ca5c5a) and run 16 (8c7e555); run 14 (8c7e555) |
+| Whole sign-off | SIGNOFF PASS for release 1.1 and release 1.0, in one clean-checkout `make signoff` | release 1.1: SIGNOFF PASS with the release bars (run 17, 31 checks, config of 7ca5c5a on run 14's clean-built tree) and with `--record` (run 16, 30 checks, 8c7e555); release 1.0: SIGNOFF PASS (run 14, 8c7e555). In the one clean `make signoff` (run 14) release 1.1 failed on rtl and one fault; not yet rerun after 7ca5c5a | open | runs 14, 16, 17 (`runs/07_sram_gating.rst`, Section 4) |
 | Size | about 48,000 placed cells planned; ten macros | 69,812 placed cells (release 1.0: 69,800) | above the plan | `make eco-layout-counts`, run 11 |
 
 Sign-off's power check gives 69.7 mW at full load for release 1.1 (80.9 mW

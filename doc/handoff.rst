@@ -20,10 +20,12 @@ release 1.0 takes it without a change of floorplan or routing.
 ``make signoff`` builds both releases: release 1.0's views into
 ``build/flow/views`` and release 1.1's into ``build/eco/views``. Release 1.1
 adds a shift-mode timing view per corner. Figures of release 1.0 come from
-the run 08 layout, which runs 10, 12 and 14 rebuilt bit for bit; figures
-of release 1.1 from the run 11 layout, which runs 12 and 14 rebuilt bit for
-bit. Release 1.0 passed sign-off with the release bars in runs 09, 10, 12
-and 14, and release 1.1 in run 17. Each figure names the script or sign-off
+the run 08 layout, which runs 10, 12, 14 and 18 rebuilt bit for bit;
+figures of release 1.1 from the run 11 layout, which runs 12, 14 and 18
+rebuilt bit for bit. Release 1.0 passed sign-off with the release bars in
+runs 09, 10, 12, 14 and 18, and release 1.1 in runs 17 and 18. Run 18 is
+one ``make signoff`` from a clean checkout that signed off both releases
+and passed every own check. Each figure names the script or sign-off
 run that gave it. The DCE Integration Notes hold the detail behind each figure.
 
 .. table:: Table 1. Views of release 1.1

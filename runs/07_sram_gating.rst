@@ -4,7 +4,7 @@
    ===========================================================================
 
 ===========================================
-Runs 11 to 17: SRAM clock gating (1.1)
+Runs 11 to 19: SRAM clock gating (1.1)
 ===========================================
 
 1 What was run
@@ -39,11 +39,16 @@ the final DEF of runs 08 to 10 (SHA-256 683043a8...).
 - Run 17: ``signoff run signoff/dce_eco.toml --release -j 6`` in run 14's
   clone, on its clean-built layouts and figures, with the configuration and
   make files of commit 7ca5c5a.
+- Run 18: ``make signoff SIGNOFF_FLAGS="--release -j 4"`` in a clean clone of
+  commit 122c4aa with an empty build folder, as runs 12 and 14.
+- Run 19: two runs of ``signoff run signoff/dce_eco.toml --only rtl`` in the
+  working checkout at 122c4aa on the run 11 layout, the first alone and the
+  second beside run 18's two sign-off runs.
 
-The commits from 369d64b to 7ca5c5a changed the run records, the open
+The commits from 369d64b to 122c4aa changed the run records, the open
 list, a trace check, the make order of the ECO's figures and the inputs of
 three faults, and no file that either layout is built from: both final
-DEFs of run 14 equal run 11's.
+DEFs of runs 14 and 18 equal run 11's.
 
 Each figure below names the run that made it.
 
@@ -417,38 +422,93 @@ minutes:
    PASS  record       22 of 22 items passed
    SIGNOFF PASS dce_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-Release 1.1 is so signed off with the release bars (run 17) and with a
-record (run 16), and release 1.0 on its own layout (runs 12 and 14). The
-one ``make signoff`` from a clean checkout that gives SIGNOFF PASS for both
-configurations has not been run since 7ca5c5a: in run 14 the ECO's run
-failed on the rtl check and on the fault that 7ca5c5a mends.
+Release 1.1 was so signed off with the release bars (run 17) and with a
+record (run 16), and release 1.0 on its own layout (runs 12 and 14), but
+not yet in one ``make signoff`` from a clean checkout.
 
-The rtl check has now run six times on the same RTL and layout: it stopped
+The rtl check had then run six times on the same RTL and layout: it stopped
 in runs 11 and 14 with none of the 40 partial-sum bits changed, and passed
 in runs 13, 15, 16 and 17 with 30 or 31 of them never changed, a different
-set in run 16. Its random cycles differ from run to run, and a job that
-moves the sums starts in few of them. Both stops came in runs where the
-ECO's sign-off run went side by side with release 1.0's inside one make,
-but run 15 passed under the same load, so the load is not shown to be the
-cause. The item stands in ``signoff/pending`` as a fault of the tool: its
-verdict on unchanged inputs is not repeatable. ``make eco-eqcheck`` stands
-in, which proves the ECO's final netlist equal to the patched RTL in full
-(``Verdict: EQUIVALENT (exit 0)``, runs 11, 12 and 14).
+set in run 16. Both stops came in runs where the ECO's sign-off run went
+side by side with release 1.0's inside one make, but run 15 passed under
+the same load, so the load was not shown to be the cause. Commit 765b863
+listed the item in ``signoff/pending`` as a fault of the tool, with ``make
+eco-eqcheck`` standing in.
+
+Run 18 is ``make signoff SIGNOFF_FLAGS="--release -j 4"`` in a clean clone
+of 122c4aa with an empty build folder, the make order of 7ca5c5a in a clean
+checkout for the first time. It took 179 minutes and its make ended with
+exit status 0. It rebuilt release 1.0 and the ECO bit for bit (final DEFs
+683043a8... and 6090a327...), and every own check, hand-off check,
+four-state check and equivalence check of both releases passed with the
+figures of runs 12 and 14: block power idle/full 6.6%, full load 50.486 mW
+against release 1.0's 61.627 mW (-18.1%), standard-cell ratios 7.9% and
+71.2% (release 1.0: 8.5% and 71.4%), 12 macro clock pins clocked only for
+an access or a core reset, 12 macro pins within their budget, insertion
+within 350 ps at 3 corners and scan flush of 8 chains of 2,475 flops for
+both releases, SLVT 5.4% and gated flops 99.6%, LEF equal to release 1.0's,
+shift views within 2.23 ps at SS and 1.73 ps at FF, ``XCHECK PASS`` and
+``Verdict: EQUIVALENT (exit 0)`` for both. The one ``FAIL block_power
+idle/full 61.5%`` line in its log is release 1.0's figure, which the ECO is
+compared with. Its two sign-off runs ended as follows:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 3928 s
+           note: behind [[retimed]], and never changed in the random cycles:
+           u_psum.g_column[1].sum[14], ... and 25 more
+   PASS  faults       14 of 14 items passed, 4386 s
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS dce: 30 passed; not applicable: frozen, antenna, rebuilt,
+           levels
+
+   PASS  frozen       5 of 5 items passed, 346 s
+           note: placement: frozen.except allows 12 changes
+   PASS  rtl          7 of 7 items passed, 4454 s
+           note: behind [[retimed]], and never changed in the random cycles:
+           u_psum.g_column[0].sum[15], ... and 26 more
+           note: not a full proof: 223 of 59911 compare points rest on
+           20000 random cycles
+           note: nothing fails under the pending row dce_eco:rtl in signoff
+           1.6d: remove the row if its fault is mended
+   PASS  faults       10 of 10 items passed, 2866 s
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS dce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+**Run 18 is the clean-checkout sign-off of release 1.1: one ``make
+signoff`` from a clean checkout gave SIGNOFF PASS with the release bars for
+the ECO's configuration and for release 1.0's, and every own check
+passed.** Its sign-off figures equal the record: release 1.1 setup +29.81
+ps at SS, hold +11.19 ps at FF, power 69.722 mW, 61,228 cells in the
+patched copy's synthesis; release 1.0 +31.80 ps, +11.98 ps, 80.878 mW.
+
+Run 19 tried the rtl row again on the run 11 layout, the working
+checkout's: ``--only rtl`` passed alone in 1,442 s and beside run 18's two
+sign-off runs in 1,490 s, each with the same 31 of 40 bits never changed
+as in runs 13, 15, 17 and 18. The check has so stopped in 2 and passed in
+9 of its 11 runs on these inputs. Release 1.0's check in run 18 also left
+30 of its 40 bits unchanged, so release 1.0 rests on as few moving bits
+as the ECO, and its check has not stopped in any run. Sign-off's rule is
+that a row under which nothing fails is removed, so the ``dce_eco:rtl`` row
+was taken off ``signoff/pending`` after runs 18 and 19. The cause of the two
+stops was not found, and a run in which the check stops again ends in
+SIGNOFF FAIL; ``make eco-eqcheck`` (``Verdict: EQUIVALENT (exit 0)``, runs
+11, 12, 14 and 18) proves the same netlist equal to the patched RTL in full.
 
 
 5 Failed or unchecked
 =====================
 
-- No single ``make signoff`` from a clean checkout has yet given SIGNOFF
-  PASS for both configurations. In run 14 release 1.0 passed and the ECO
-  failed on rtl and on one fault; the fault's fix (7ca5c5a) was run only
-  in run 17, on run 14's clean-built tree, and the new make order
-  (``eco-figures`` ahead of the ECO's two steps) has not run in a clean
-  checkout.
-- Sign-off's rtl check gives different verdicts on the same inputs (runs
-  11 and 14 stopped, 13, 15, 16 and 17 passed). It stands in
-  ``signoff/pending`` as a fault of the tool, and the team's equivalence
-  check stands in.
+- Sign-off's rtl check gave different verdicts on the same inputs: it
+  stopped in runs 11 and 14 and passed in runs 13, 15, 16, 17, 18 and both
+  runs of 19. The cause was not found. Its row was taken off
+  ``signoff/pending`` because nothing failed under it in run 18, so a run
+  in which the check stops again ends in SIGNOFF FAIL. The team's
+  equivalence check proves the same netlist equal to the patched RTL in
+  full.
+- Runs 12 and 14, the earlier clean-checkout runs, did not give SIGNOFF
+  PASS for both configurations; run 18 did, with the make order of
+  7ca5c5a.
 - Three sign-off runs at once, with their simulations, ran the 47 GB
   machine out of memory (run 15). Two at once did not.
 - The whole-block power figures rest on typical-only macro views, so the

@@ -36,6 +36,8 @@ of each run that decided something is in this folder under the run's number.
    15   8c7e555 ECO, sign-off      +29.8        0            +11.2     --         0     12,784
    16   8c7e555 ECO, sign-off      +29.8        0            +11.2     --         0     12,784
    17   7ca5c5a release sign-off   +29.8        0            +11.2     --         0     12,784
+   18   122c4aa make signoff       +29.8        0            +11.2     --         0     12,784
+   19   122c4aa ECO, rtl only      --           --           --        --         --    --
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -95,6 +97,11 @@ signoff/dce_eco.toml --record`` runs in the working checkout on the run 11
 layout: run 15 was stopped by the kernel for lack of memory after its
 goals check, and run 16 ended in SIGNOFF PASS. Run 17 is ``signoff run
 signoff/dce_eco.toml --release`` on run 14's clean-built layout with the
-fault inputs of commit 7ca5c5a. The ECO routes only the nets that it
+fault inputs of commit 7ca5c5a. Run 18 is one ``make signoff`` with the release bars in a clean
+clone of 122c4aa, which rebuilt both layouts bit for bit and gave SIGNOFF
+PASS for release 1.0 and for the ECO, with every own check of both passed;
+it is the sign-off of release 1.1. Run 19 is two ``signoff run
+signoff/dce_eco.toml --only rtl`` runs in the working checkout on the run 11
+layout, which passed. The ECO routes only the nets that it
 changed, so it has no global route overflow of its own. Record:
 ``07_sram_gating.rst``.

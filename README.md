@@ -24,47 +24,36 @@ unnamed logic light grey.
 Release 1.1 is release 1.0 with each of the twelve SRAM clock pins gated by
 its access enable, made as a functional ECO on release 1.0's routed database
 (DCE Specification, Section 10). Its outline, pins and LEF are release
-1.0's. Its layout is built from the files of commit **369d64b**, unchanged
-up to 7ca5c5a, whose make order and fault inputs its sign-off runs use;
-this README and the run records are at later commits of the same design.
+1.0's. **Release 1.1 is tag `v1.1`:** the files of commit **122c4aa**,
+which run 18 built and signed off, with that run's records, this README
+and the open list emptied (below). Its layout is the one of commit 369d64b (run 11), which no later
+commit changed.
 
-**Release 1.1 is signed off with the release bars by run 17 (SIGNOFF
-PASS, 31 checks, faults 10 of 10, record 22 of 22)** and with a record by
-run 16 (SIGNOFF PASS, 30 checks). **The one `make signoff` from a clean
-checkout that gives SIGNOFF PASS for both releases is still to run:** in
-run 14 release 1.0 passed and the ECO failed on rtl and on one fault that
-ran out of time, which 7ca5c5a mends.
+**Release 1.1 is signed off by run 18: one `make signoff
+SIGNOFF_FLAGS="--release -j 4"` from a clean clone of 122c4aa with an
+empty build folder gave SIGNOFF PASS with the release bars for the ECO's
+configuration (31 checks, faults 10 of 10, record 22 of 22) and for release
+1.0's (30 checks, faults 14 of 14, record 22 of 22), and every own check of
+both releases passed** (179 minutes, make exit status 0).
 
-- Run 14: `make signoff SIGNOFF_FLAGS="--release -j 4"` in a clean clone of
-  8c7e555 with an empty build folder, 191 minutes. It rebuilt release 1.0
-  and the ECO bit for bit (final DEFs 683043a8... and 6090a327..., as in
-  runs 11 and 12), and every own check, hand-off check, four-state check and
-  equivalence check of both releases passed. Release 1.0's sign-off run:
-  **SIGNOFF PASS** (30 checks, faults 14 of 14, record 22 of 22). The ECO's:
-  **SIGNOFF FAIL**, 29 passed; rtl stopped (below), and the clean run of the
-  fault `macro_gates_open_power` ran out of its 60 minutes, since its copy
-  was made before the ECO's own checks had written release 1.0's power
-  figures and held no traces. 7ca5c5a makes both before the ECO's sign-off
-  run and own checks start, and gives the three trace faults the traces
-- Run 16: `signoff run signoff/dce_eco.toml --record -j 3` in the working
-  checkout at 8c7e555 on the run 11 layout: **SIGNOFF PASS**, 30 checks,
-  110 minutes; the figures equal the record, which did not change. Run 15,
-  the same run beside run 14, passed every check up to goals and was then
-  stopped by the kernel for lack of memory (three sign-off runs at once)
-- Run 17: `signoff run signoff/dce_eco.toml --release -j 6` on run 14's
-  clean-built tree with 7ca5c5a's configuration and make files: **SIGNOFF
-  PASS**, 31 checks, faults 10 of 10 (the clean run of
-  `macro_gates_open_power` took 16 minutes), record 22 of 22, 108 minutes
-- Earlier runs of release 1.1: run 11 (the ECO built in the working
-  checkout, its own checks, and a whole `--record` run that stopped at rtl),
-  run 12 (clean-checkout `make signoff` of 369d64b: release 1.0 SIGNOFF
-  PASS, every own check of both releases passed, the ECO's sign-off run not
-  started) and run 13 (`--release` on the run 11 layout: faults 9 of 10 on a
-  copied trace stamp, fixed in 3a86c4f and caught in runs 14 and 17)
+- Run 18 rebuilt release 1.0 and the ECO bit for bit (final DEFs
+  683043a8... and 6090a327..., as in runs 11, 12 and 14). Its own,
+  hand-off, four-state and equivalence checks of both releases passed with
+  the figures of the targets table below; `runs/07_sram_gating.rst`,
+  Section 4, gives its report lines
+- Earlier whole runs of release 1.1: run 16 (`--record`, SIGNOFF PASS, 30
+  checks) and run 17 (`--release` on run 14's clean-built tree, SIGNOFF
+  PASS, 31 checks). The earlier clean-checkout runs did not sign off both:
+  run 12 never started the ECO's sign-off run, and in run 14 the ECO's run
+  failed on rtl and on a fault that ran out of time (mended in 7ca5c5a)
+- Sign-off's rtl check has stopped in 2 of its 11 runs on these inputs
+  (runs 11 and 14) and passed in the others (13, 15 to 18, and both runs of
+  19). Its `tool:` row was taken off `signoff/pending` after run 18, as
+  sign-off asks for a row under which nothing fails (below)
 
 **How release 1.0 is still built:** its RTL, testbench and flow are
 unchanged, so `make final` rebuilds its layout bit for bit (final DEF
-SHA-256 683043a8..., as in runs 08 to 14), `make views` its views, and
+SHA-256 683043a8..., as in runs 08 to 18), `make views` its views, and
 `signoff run signoff/dce.toml` signs it off. The change exists only as
 `eco/sram_clock_gating.patch`, which make applies to a copy in
 `build/eco/source`, and as `eco/sram_clock_gates.tcl`, which runs on
@@ -77,20 +66,18 @@ only with an access or a core reset; every macro clock pin within its
 window against release 1.0; no hold buffer added; every release 1.0 target
 on the ECO layout; LEF equal to release 1.0's; shift-mode timing views timed
 at a top level; a bad input of each new check listed as a sign-off fault and
-caught (run 17; 9 of 10 in run 14); whole sign-off runs of release 1.1 with
-the release bars (run 17) and with a record (run 16).
-`signoff/pending` holds one row, `dce_eco:rtl`, as a fault of the tool (below).
+caught (runs 17 and 18); the one clean-checkout `make signoff` with SIGNOFF
+PASS for both releases (run 18). `signoff/pending` is empty.
 
-**Open, and known weaknesses:** the one clean-checkout `make signoff`
-with both releases passing (above). Sign-off's rtl check gives different
-verdicts on the same RTL and layout: the partial sums behind the recoded
-MAC registers move in few of its random cycles, since random inputs seldom
-start a job and the gated read clock keeps the macro's read data still. It
-stopped in runs 11 and 14 (none of 40 bits changed) and passed in runs 13,
-15, 16 and 17 (9 or 10 changed). It stands in `signoff/pending` as a fault
-of the tool, so a run in which it stops ends in SIGNOFF OPEN (or FAIL with
-the release bars), and `make eco-eqcheck` stands in: it proves the final
-netlist equal to the patched RTL in full (EQUIVALENT in runs 11, 12 and 14;
+**Open, and known weaknesses:** nothing is open in `signoff/pending`.
+Sign-off's rtl check gives different verdicts on the same RTL and layout:
+the partial sums behind the recoded MAC registers move in few of its random
+cycles, since random inputs seldom start a job (9 or 10 of 40 bits moved in the
+passing runs of the ECO; release 1.0's check in run 18 moved 10). It
+stopped in runs 11 and 14 (none moved) and passed in runs 13, 15 to 18 and
+19; the cause of the stops was not found. A later run in which it stops
+ends in SIGNOFF FAIL. `make eco-eqcheck` proves the same netlist equal to
+the patched RTL in full (EQUIVALENT in runs 11, 12, 14 and 18;
 `runs/07_sram_gating.rst`, Section 4). Known weaknesses, each in
 its run record: the macros' power rests on typical-only views (estimate);
 the macro clock check judges the workload windows, which hold no core
@@ -106,12 +93,12 @@ checks judged on RTL only).
 ## Targets and results
 
 Figures are from the release 1.1 layout (run 11 layout, rebuilt bit for bit
-in runs 12 and 14). Sign-off figures are from run 11 (whole run started at
+in runs 12, 14 and 18). Sign-off figures are from run 11 (whole run started at
 commit 665b7c9, ECO script of 691e67c) and own-check figures from the own
-checks of run 11 on that layout, unless named; runs 16 and 17 gave the same
-sign-off figures (the record did not change), and run 14's own checks the
-same own-check figures. `runs/index.rst` lists every
-run with its commit.
+checks of run 11 on that layout, unless named; runs 16, 17 and 18 (122c4aa)
+gave the same sign-off figures (the record did not change), and the own
+checks of runs 14 and 18 the same own-check figures. `runs/index.rst` lists
+every run with its commit.
 
 | Target | Specification | Result | Status | Source |
 |---|---|---|---|---|
@@ -134,14 +121,14 @@ run with its commit.
 | Static IR drop | at most 3% per rail | 1.77% (11.1 mV) on VDD, 1.67% on VSS at SS | met | sign-off ir, run 11 |
 | Throughput | `bench_pass_cycles` at most 576 | 576 | met | sign-off goals, run 11 |
 | Bit-exact outputs | against the reference model | 12 of 12 runs pass on the patched RTL, synthesized and final netlists | met | sign-off bench and gatesim, run 11 |
-| Equivalence | netlists equal to the RTL | ECO's final netlist proved equal to the patched RTL and to the patched copy's synthesis | met | `make eco-eqcheck`, run 11; sign-off equiv, run 11 |
-| RTL against final netlist | register by register | passed in runs 13, 15, 16 and 17 (223 of 59,911 compare points on random cycles, 30 or 31 partial-sum bits never moved); stopped in runs 11 and 14 (none moved) | open (`tool:` row); `make eco-eqcheck` proves it in full | sign-off rtl, runs 11 and 13 to 17; `make eco-eqcheck`, runs 11, 12, 14 |
+| Equivalence | netlists equal to the RTL | ECO's final netlist proved equal to the patched RTL and to the patched copy's synthesis | met | `make eco-eqcheck`, runs 11 and 18; sign-off equiv, runs 11 and 18 |
+| RTL against final netlist | register by register | passed in runs 13, 15 to 18 and 19 (223 of 59,911 compare points on random cycles, 30 or 31 partial-sum bits never moved); stopped in runs 11 and 14 (none moved); `make eco-eqcheck` proves it in full | met in run 18; not repeatable (2 stops in 11 runs) | sign-off rtl, runs 11 and 13 to 19; `make eco-eqcheck`, runs 11, 12, 14, 18 |
 | Four-state check | no control output unknown after reset | passes on the patched RTL | met | `make eco-xcheck`, run 11 |
 | DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |
 | Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11 |
-| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars; 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 17 (7ca5c5a) and run 16 (8c7e555); run 14 (8c7e555) |
-| Whole sign-off | SIGNOFF PASS for release 1.1 and release 1.0, in one clean-checkout `make signoff` | release 1.1: SIGNOFF PASS with the release bars (run 17, 31 checks, config of 7ca5c5a on run 14's clean-built tree) and with `--record` (run 16, 30 checks, 8c7e555); release 1.0: SIGNOFF PASS (run 14, 8c7e555). In the one clean `make signoff` (run 14) release 1.1 failed on rtl and one fault; not yet rerun after 7ca5c5a | open | runs 14, 16, 17 (`runs/07_sram_gating.rst`, Section 4) |
+| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars (runs 17 and 18); 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 18 (122c4aa), run 17 (7ca5c5a), run 16 (8c7e555); run 14 (8c7e555) |
+| Whole sign-off | SIGNOFF PASS for release 1.1 and release 1.0, in one clean-checkout `make signoff` | release 1.1: SIGNOFF PASS with the release bars (31 checks); release 1.0: SIGNOFF PASS with the release bars (30 checks); every own check of both passed; both final DEFs rebuilt bit for bit. Earlier: release 1.1 passed in runs 16 and 17; the clean runs 12 and 14 did not sign off both | met | run 18 (122c4aa, `runs/07_sram_gating.rst`, Section 4) |
 | Size | about 48,000 placed cells planned; ten macros | 69,812 placed cells (release 1.0: 69,800) | above the plan | `make eco-layout-counts`, run 11 |
 
 Sign-off's power check gives 69.7 mW at full load for release 1.1 (80.9 mW

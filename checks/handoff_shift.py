@@ -12,7 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from handoff_common import ROOT, LIBRARY_CORNERS, CheckError, commit, need, timer
 from handoff_top import block_ports, slacks, wrapper_spef
 
-CORNERS      = ("slow", "fast")
+CORNERS      = ("slow", "typical", "fast")
 TOLERANCE_PS = 3.0
 TIMEOUT_S    = 1800
 SCRIPT       = os.path.join(ROOT, "checks", "handoff_shift.tcl")

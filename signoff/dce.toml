@@ -239,6 +239,16 @@ needs   = ["build/flow/views/dce.v", "build/flow/views/dce.spef",
            "build/flow/views/dce_fast.lib"]
 release = true
 
+[[fault]]
+name    = "handoff_lib_arc_typical"
+build   = "python3 tests/faults/handoff_damage.py lib-arc-typical"
+command = "make handoff-top-check"
+says    = "FAIL handoff_top typical"
+needs   = ["build/flow/views/dce.v", "build/flow/views/dce.spef",
+           "build/flow/views/dce_slow.lib", "build/flow/views/dce_typical.lib",
+           "build/flow/views/dce_fast.lib"]
+release = true
+
 # Clock-gating rules of the testbench (DCE Specification, Sections 6.2
 # and 7.1). Each patch breaks one rule in the RTL and leaves the outputs
 # bit-exact, so only the bench's gating checks can catch it.

@@ -265,7 +265,18 @@ build   = "python3 tests/faults/handoff_damage.py shift-lib-arc --views build/ec
 command = "make eco-handoff-shift-check"
 says    = "scan_in[3] hold: view"
 needs   = ["build/eco/views/dce.v", "build/eco/views/dce.spef",
-           "build/eco/views/dce_shift_slow.lib", "build/eco/views/dce_shift_fast.lib"]
+           "build/eco/views/dce_shift_slow.lib", "build/eco/views/dce_shift_typical.lib",
+           "build/eco/views/dce_shift_fast.lib"]
+release = true
+
+[[fault]]
+name    = "handoff_shift_lib_arc_typical"
+build   = "python3 tests/faults/handoff_damage.py shift-lib-arc-typical --views build/eco/views"
+command = "make eco-handoff-shift-check"
+says    = "FAIL handoff_shift typical"
+needs   = ["build/eco/views/dce.v", "build/eco/views/dce.spef",
+           "build/eco/views/dce_shift_slow.lib", "build/eco/views/dce_shift_typical.lib",
+           "build/eco/views/dce_shift_fast.lib"]
 release = true
 
 [[fault]]

@@ -67,6 +67,18 @@ def shift_lib_arc(views):
     grow_tables(os.path.join(views, "dce_shift_slow.lib"), "scan_in[3]", 20)
 
 
+def lib_arc_typical(views):
+    """Every setup and hold table of axis_tready in the typical view grows
+    by 20 ps; the slow and fast views are left as they are."""
+    grow_tables(os.path.join(views, "dce_typical.lib"), "axis_tready", 20)
+
+
+def shift_lib_arc_typical(views):
+    """Every setup and hold table of scan_in[3] in the typical shift-mode
+    view grows by 20 ps; the slow and fast views are left as they are."""
+    grow_tables(os.path.join(views, "dce_shift_typical.lib"), "scan_in[3]", 20)
+
+
 def lef_layer(views):
     """The irq pin of the abstract moves from M4 to M3."""
     edit(os.path.join(views, "dce.lef"), r"(PIN irq\n.*?LAYER )M4( ;)", r"\1M3\2")
@@ -82,7 +94,8 @@ def lef_pin_moved(views):
 
 
 KINDS = {"sdc-budget": sdc_budget, "sdc-name": sdc_name, "lib-arc": lib_arc, "lef-layer": lef_layer,
-         "shift-lib-arc": shift_lib_arc, "lef-pin-moved": lef_pin_moved}
+         "shift-lib-arc": shift_lib_arc, "lef-pin-moved": lef_pin_moved,
+         "lib-arc-typical": lib_arc_typical, "shift-lib-arc-typical": shift_lib_arc_typical}
 
 
 def main():

@@ -45,8 +45,11 @@ run that gave it. The DCE Integration Notes hold the detail behind each figure.
 
 Through the views every port's slack agrees with the routed netlist and its
 parasitics within 1.08 ps in functional mode and 2.23 ps in shift mode, at SS
-and FF, setup and hold (``make eco-handoff-checks``, run 11). The views carry
-no derate, so the top must apply its 5% OCV to them.
+and FF, setup and hold (``make eco-handoff-checks``, run 11). At TT, timed
+at a top level since run 20 (commit d583e73), each interface's worst slack
+agrees within 0.3 ps in functional mode and every port within 2.16 ps in
+shift mode. The views carry no derate, so the top must apply its 5% OCV to
+them.
 
 2 Clock insertion delay
 =======================

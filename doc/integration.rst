@@ -283,7 +283,9 @@ AHB-Lite and interrupt port, clocked at the block's mean insertion and with
 the budgets of Table 1 outside. Timed through the Liberty views and through
 the routed netlist with its parasitics, every port's slack agrees within
 0.4 ps at SS and FF, setup and hold (``make handoff-top-check``, run 08
-layout). The views carry no derate, so the top applies its own 5% OCV to
+layout). The same check at TT, added later, passes too: each interface's
+worst slack agrees within 0.3 ps, and every port within the check's 3.0 ps
+(run 20, commit d583e73). The views carry no derate, so the top applies its own 5% OCV to
 them. ``make handoff-lef-check`` compares the LEF abstract with the routed
 DEF: outline, every pin's side, layer and shape, and the M9 supply pins.
 
@@ -307,9 +309,9 @@ eco-handoff-lef-release-check``, run 11 layout). A top that holds release
 A shift-mode top-level check wraps the block in registers at all 321 port
 bits but the clocks and ``scan_mode``, with 2.0 ns of 10 ns outside, and
 times it through the shift views and through the routed netlist with its
-parasitics. Every port agrees within 2.23 ps at SS and 1.73 ps at FF, setup
-and hold, the largest difference at ``scan_en`` (``make
-eco-handoff-shift-check``, run 11 layout). The functional check on release
+parasitics. Every port agrees within 2.23 ps at SS, 2.16 ps at TT and 1.73
+ps at FF, setup and hold, the largest difference at ``scan_en`` (``make
+eco-handoff-shift-check``, run 11 layout; TT from run 20). The functional check on release
 1.1's views agrees within 1.08 ps, and the stand-alone constraints within
 0.49 ps (``make eco-handoff-checks``).
 

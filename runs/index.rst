@@ -38,6 +38,7 @@ of each run that decided something is in this folder under the run's number.
    17   7ca5c5a release sign-off   +29.8        0            +11.2     --         0     12,784
    18   122c4aa make signoff       +29.8        0            +11.2     --         0     12,784
    19   122c4aa ECO, rtl only      --           --           --        --         --    --
+   20   d583e73 release sign-off   +29.8        0            +11.2     --         0     12,784
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -105,3 +106,8 @@ signoff/dce_eco.toml --only rtl`` runs in the working checkout on the run 11
 layout, which passed. The ECO routes only the nets that it
 changed, so it has no global route overflow of its own. Record:
 ``07_sram_gating.rst``.
+
+Run 20 is the hand-off checks of both releases and a ``signoff run
+--release`` of each configuration at d583e73 in the working checkout, after
+the hand-off views were timed at TT as well. Its row gives the ECO's
+figures. Record: ``08_handoff_typical.rst``.

@@ -51,6 +51,14 @@ both releases passed** (179 minutes, make exit status 0).
   19). Its `tool:` row was taken off `signoff/pending` after run 18, as
   sign-off asks for a row under which nothing fails (below)
 
+**Since v1.1:** commit d583e73 times the hand-off views at TT as well as at
+SS and FF at a top level, with a release fault for each new corner. The
+layouts and views are unchanged. Run 20 at that commit passed both
+hand-off makes, and its whole `--release` runs gave SIGNOFF PASS for the ECO
+(31 checks, faults 11 of 11) and for release 1.0 (30 checks, faults
+15 of 15)
+(`runs/08_handoff_typical.rst`).
+
 **How release 1.0 is still built:** its RTL, testbench and flow are
 unchanged, so `make final` rebuilds its layout bit for bit (final DEF
 SHA-256 683043a8..., as in runs 08 to 18), `make views` its views, and
@@ -74,8 +82,8 @@ Sign-off's rtl check gives different verdicts on the same RTL and layout:
 the partial sums behind the recoded MAC registers move in few of its random
 cycles, since random inputs seldom start a job (9 or 10 of 40 bits moved in the
 passing runs of the ECO; release 1.0's check in run 18 moved 10). It
-stopped in runs 11 and 14 (none moved) and passed in runs 13, 15 to 18 and
-19; the cause of the stops was not found. A later run in which it stops
+stopped in runs 11 and 14 (none moved) and passed in runs 13 and 15 to 20
+(both runs of 19); the cause of the stops was not found. A later run in which it stops
 ends in SIGNOFF FAIL. `make eco-eqcheck` proves the same netlist equal to
 the patched RTL in full (EQUIVALENT in runs 11, 12, 14 and 18;
 `runs/07_sram_gating.rst`, Section 4). Known weaknesses, each in
@@ -126,7 +134,7 @@ every run with its commit.
 | Four-state check | no control output unknown after reset | passes on the patched RTL | met | `make eco-xcheck`, run 11 |
 | DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |
-| Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11 |
+| Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist at SS and FF; at TT (timed since d583e73) interface worst slacks within 0.3 ps and shift views within 2.16 ps; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11; TT: run 20 (d583e73) |
 | Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars (runs 17 and 18); 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 18 (122c4aa), run 17 (7ca5c5a), run 16 (8c7e555); run 14 (8c7e555) |
 | Whole sign-off | SIGNOFF PASS for release 1.1 and release 1.0, in one clean-checkout `make signoff` | release 1.1: SIGNOFF PASS with the release bars (31 checks); release 1.0: SIGNOFF PASS with the release bars (30 checks); every own check of both passed; both final DEFs rebuilt bit for bit. Earlier: release 1.1 passed in runs 16 and 17; the clean runs 12 and 14 did not sign off both | met | run 18 (122c4aa, `runs/07_sram_gating.rst`, Section 4) |
 | Size | about 48,000 placed cells planned; ten macros | 69,812 placed cells (release 1.0: 69,800) | above the plan | `make eco-layout-counts`, run 11 |
@@ -174,7 +182,7 @@ what the project builds. The tools of `tools/README.rst` must be installed.
 | `make eco-bench` | the twelve testbench runs on the patched RTL, with the macro clock check |
 | `make eco-checks` | release 1.1's own checks: layout counts, power ratios, whole-block power, macro clock edges, macro pin arrivals, insertion delay, scan flush |
 | `make eco-handoff-checks` | release 1.1's hand-off checks, the shift-mode views at a top level and the LEF against release 1.0's |
-| `make handoff-checks` | LEF abstract against the routed DEF, stand-alone constraints against the committed ones, Liberty views against the routed netlist at a top level (about 10 minutes each) |
+| `make handoff-checks` | LEF abstract against the routed DEF, stand-alone constraints against the committed ones, Liberty views against the routed netlist at a top level at SS, TT and FF (about 10 minutes each) |
 | `make cell-budget` | cells by unit and class of the netlist and each layout stage |
 | `make hold-links` | hold buffers by the pin they pad and the clock gates on each scan link (a report) |
 | `make checks` | power ratios, insertion delay and scan flush on the latest layout (about 30 minutes) |

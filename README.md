@@ -130,12 +130,12 @@ every run with its commit.
 | Throughput | `bench_pass_cycles` at most 576 | 576 | met | sign-off goals, run 11 |
 | Bit-exact outputs | against the reference model | 12 of 12 runs pass on the patched RTL, synthesized and final netlists | met | sign-off bench and gatesim, run 11 |
 | Equivalence | netlists equal to the RTL | ECO's final netlist proved equal to the patched RTL and to the patched copy's synthesis | met | `make eco-eqcheck`, runs 11 and 18; sign-off equiv, runs 11 and 18 |
-| RTL against final netlist | register by register | passed in runs 13, 15 to 18 and 19 (223 of 59,911 compare points on random cycles, 30 or 31 partial-sum bits never moved); stopped in runs 11 and 14 (none moved); `make eco-eqcheck` proves it in full | met in run 18; not repeatable (2 stops in 11 runs) | sign-off rtl, runs 11 and 13 to 19; `make eco-eqcheck`, runs 11, 12, 14, 18 |
+| RTL against final netlist | register by register | passed in runs 13 and 15 to 20 (223 of 59,911 compare points on random cycles, 30 or 31 partial-sum bits never moved); stopped in runs 11 and 14 (none moved); `make eco-eqcheck` proves it in full | met in run 18; not repeatable (2 stops in 11 runs) | sign-off rtl, runs 11 and 13 to 20; `make eco-eqcheck`, runs 11, 12, 14, 18 |
 | Four-state check | no control output unknown after reset | passes on the patched RTL | met | `make eco-xcheck`, run 11 |
 | DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |
 | Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist at SS and FF; at TT (timed since d583e73) interface worst slacks within 0.3 ps and shift views within 2.16 ps; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11; TT: run 20 (d583e73) |
-| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars (runs 17 and 18); 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 18 (122c4aa), run 17 (7ca5c5a), run 16 (8c7e555); run 14 (8c7e555) |
+| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars (runs 17 and 18), 11 of 11 with the TT fault of d583e73 (run 20); 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 18 (122c4aa), run 17 (7ca5c5a), run 16 (8c7e555); run 14 (8c7e555) |
 | Whole sign-off | SIGNOFF PASS for release 1.1 and release 1.0, in one clean-checkout `make signoff` | release 1.1: SIGNOFF PASS with the release bars (31 checks); release 1.0: SIGNOFF PASS with the release bars (30 checks); every own check of both passed; both final DEFs rebuilt bit for bit. Earlier: release 1.1 passed in runs 16 and 17; the clean runs 12 and 14 did not sign off both | met | run 18 (122c4aa, `runs/07_sram_gating.rst`, Section 4) |
 | Size | about 48,000 placed cells planned; ten macros | 69,812 placed cells (release 1.0: 69,800) | above the plan | `make eco-layout-counts`, run 11 |
 

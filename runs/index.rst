@@ -39,6 +39,7 @@ of each run that decided something is in this folder under the run's number.
    18   122c4aa make signoff       +29.8        0            +11.2     --         0     12,784
    19   122c4aa ECO, rtl only      --           --           --        --         --    --
    20   d583e73 release sign-off   +29.8        0            +11.2     --         0     12,784
+   21   5cc5ee2 make signoff       +29.8        0            +11.2     --         0     12,784
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -111,3 +112,9 @@ Run 20 is the hand-off checks of both releases and a ``signoff run
 --release`` of each configuration at d583e73 in the working checkout, after
 the hand-off views were timed at TT as well. Its row gives the ECO's
 figures. Record: ``08_handoff_typical.rst``.
+
+Run 21 is one ``make signoff`` with the release bars in a clean clone of
+5cc5ee2, which rebuilt both layouts bit for bit, timed the hand-off views
+of both releases at SS, TT and FF, and gave SIGNOFF PASS for release 1.0
+and for the ECO, with every own check of both passed. Its row gives the
+ECO's figures. Record: ``09_clean_typical.rst``.

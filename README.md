@@ -46,18 +46,22 @@ both releases passed** (179 minutes, make exit status 0).
   PASS, 31 checks). The earlier clean-checkout runs did not sign off both:
   run 12 never started the ECO's sign-off run, and in run 14 the ECO's run
   failed on rtl and on a fault that ran out of time (mended in 7ca5c5a)
-- Sign-off's rtl check has stopped in 2 of its 11 runs on these inputs
-  (runs 11 and 14) and passed in the others (13, 15 to 18, and both runs of
-  19). Its `tool:` row was taken off `signoff/pending` after run 18, as
+- Sign-off's rtl check has stopped in 2 of its 13 runs on these inputs
+  (runs 11 and 14) and passed in the others (13, 15 to 18, both runs of 19,
+  20 and 21). Its `tool:` row was taken off `signoff/pending` after run 18, as
   sign-off asks for a row under which nothing fails (below)
 
 **Since v1.1:** commit d583e73 times the hand-off views at TT as well as at
 SS and FF at a top level, with a release fault for each new corner. The
 layouts and views are unchanged. Run 20 at that commit passed both
-hand-off makes, and its whole `--release` runs gave SIGNOFF PASS for the ECO
-(31 checks, faults 11 of 11) and for release 1.0 (30 checks, faults
-15 of 15)
-(`runs/08_handoff_typical.rst`).
+hand-off makes and both whole `--release` runs (`runs/08_handoff_typical.rst`).
+**Run 21 signs off the present state from a clean checkout: one `make
+signoff SIGNOFF_FLAGS="--release -j 4"` in a clean clone of 5cc5ee2 rebuilt
+both layouts bit for bit, passed every hand-off check at SS, TT and FF, and
+gave SIGNOFF PASS for the ECO (31 checks, faults 11 of 11, record 22 of 22)
+and for release 1.0 (30 checks, faults 15 of 15, record 22 of 22), with
+every own check of both passed** (91 minutes, make exit status 0;
+`runs/09_clean_typical.rst`).
 
 **How release 1.0 is still built:** its RTL, testbench and flow are
 unchanged, so `make final` rebuilds its layout bit for bit (final DEF
@@ -82,7 +86,7 @@ Sign-off's rtl check gives different verdicts on the same RTL and layout:
 the partial sums behind the recoded MAC registers move in few of its random
 cycles, since random inputs seldom start a job (9 or 10 of 40 bits moved in the
 passing runs of the ECO; release 1.0's check in run 18 moved 10). It
-stopped in runs 11 and 14 (none moved) and passed in runs 13 and 15 to 20
+stopped in runs 11 and 14 (none moved) and passed in runs 13 and 15 to 21
 (both runs of 19); the cause of the stops was not found. A later run in which it stops
 ends in SIGNOFF FAIL. `make eco-eqcheck` proves the same netlist equal to
 the patched RTL in full (EQUIVALENT in runs 11, 12, 14 and 18;
@@ -130,13 +134,13 @@ every run with its commit.
 | Throughput | `bench_pass_cycles` at most 576 | 576 | met | sign-off goals, run 11 |
 | Bit-exact outputs | against the reference model | 12 of 12 runs pass on the patched RTL, synthesized and final netlists | met | sign-off bench and gatesim, run 11 |
 | Equivalence | netlists equal to the RTL | ECO's final netlist proved equal to the patched RTL and to the patched copy's synthesis | met | `make eco-eqcheck`, runs 11 and 18; sign-off equiv, runs 11 and 18 |
-| RTL against final netlist | register by register | passed in runs 13 and 15 to 20 (223 of 59,911 compare points on random cycles, 30 or 31 partial-sum bits never moved); stopped in runs 11 and 14 (none moved); `make eco-eqcheck` proves it in full | met in run 18; not repeatable (2 stops in 11 runs) | sign-off rtl, runs 11 and 13 to 20; `make eco-eqcheck`, runs 11, 12, 14, 18 |
+| RTL against final netlist | register by register | passed in runs 13 and 15 to 21 (223 of 59,911 compare points on random cycles, 30 or 31 partial-sum bits never moved); stopped in runs 11 and 14 (none moved); `make eco-eqcheck` proves it in full | met in runs 18 and 21; not repeatable (2 stops in 13 runs) | sign-off rtl, runs 11 and 13 to 21; `make eco-eqcheck`, runs 11, 12, 14, 18 |
 | Four-state check | no control output unknown after reset | passes on the patched RTL | met | `make eco-xcheck`, run 11 |
 | DRC and LVS | no class of error beyond a stock block's | no judged DRC violation on 77 of 384 windows (34,264 markers in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met | sign-off drc and lvs, run 11 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 99.3% branches; mutants 96.7% of all (29 of 30, survivor 23 as in release 1.0) and 100% of control (20 of 20) | met | sign-off coverage and mutants, run 11 |
-| Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist at SS and FF; at TT (timed since d583e73) interface worst slacks within 0.3 ps and shift views within 2.16 ps; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11; TT: run 20 (d583e73) |
-| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars (runs 17 and 18), 11 of 11 with the TT fault of d583e73 (run 20); 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 18 (122c4aa), run 17 (7ca5c5a), run 16 (8c7e555); run 14 (8c7e555) |
-| Whole sign-off | SIGNOFF PASS for release 1.1 and release 1.0, in one clean-checkout `make signoff` | release 1.1: SIGNOFF PASS with the release bars (31 checks); release 1.0: SIGNOFF PASS with the release bars (30 checks); every own check of both passed; both final DEFs rebuilt bit for bit. Earlier: release 1.1 passed in runs 16 and 17; the clean runs 12 and 14 did not sign off both | met | run 18 (122c4aa, `runs/07_sram_gating.rst`, Section 4) |
+| Hand-off views | LEF, Liberty and SDC agree with the layout | LEF equal to release 1.0's; functional views within 1.08 ps and shift views within 2.23 ps of the routed netlist at SS and FF; at TT (timed since d583e73) interface worst slacks within 0.3 ps and shift views within 2.16 ps; stand-alone SDC within 0.49 ps | met | `make eco-handoff-checks`, run 11; TT: runs 20 (d583e73) and 21 (5cc5ee2, clean checkout) |
+| Sign-off faults | each listed fault fails its check | 10 of 10 caught with the release bars (runs 17 and 18), 11 of 11 with the TT fault of d583e73 (runs 20 and 21), and release 1.0's 15 of 15 (runs 20 and 21); 6 of 6 without them (run 16). Run 14: 9 of 10, the clean run of `macro_gates_open_power` out of time (mended in 7ca5c5a) | met | sign-off faults, run 21 (5cc5ee2), run 18 (122c4aa), run 17 (7ca5c5a), run 16 (8c7e555); run 14 (8c7e555) |
+| Whole sign-off | SIGNOFF PASS for release 1.1 and release 1.0, in one clean-checkout `make signoff` | release 1.1: SIGNOFF PASS with the release bars (31 checks); release 1.0: SIGNOFF PASS with the release bars (30 checks); every own check of both passed; both final DEFs rebuilt bit for bit. Repeated with the TT hand-off checks by run 21 (5cc5ee2, 91 minutes). Earlier: release 1.1 passed in runs 16 and 17; the clean runs 12 and 14 did not sign off both | met | run 18 (122c4aa, `runs/07_sram_gating.rst`, Section 4); run 21 (5cc5ee2, `runs/09_clean_typical.rst`) |
 | Size | about 48,000 placed cells planned; ten macros | 69,812 placed cells (release 1.0: 69,800) | above the plan | `make eco-layout-counts`, run 11 |
 
 Sign-off's power check gives 69.7 mW at full load for release 1.1 (80.9 mW

@@ -100,7 +100,13 @@ with a macro gate and arrives 10.5 ps later than in release 1.0 (274.3 ps
 at SS); halo bank 0 of copy 0 comes 4.3 ps later at FF, 0.7 ps inside its
 budget; the weaknesses of release 1.0 remain (mutant 23 argued equivalent
 without a proof, compare points of the rtl check on random cycles, gating
-checks judged on RTL only).
+checks judged on RTL only). A bounded model check after run 21 (not
+committed) found a gap in the argument for mutant 23: the bypass register
+and the first lane stage both load during core reset, so in a reset from a
+state with a single read pending the mutant's bit reaches a lane's stage-1
+register. Whether it then reaches a port or a macro was not checked. An
+unbounded proof of the functional cycles (PDR, 40 minutes) ended with no
+answer, so the mutant stays unproved.
 
 ## Targets and results
 

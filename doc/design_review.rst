@@ -354,8 +354,10 @@ scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
      - None. The sampler masks the same neighbour again with the same mask,
        so the change reaches no port, register of the register map or
        macro; it is equivalent at every point that the DCE Specification
-       defines (reasoning only, no proof).
-     - Run record of runs 09 and 10, Section 5
+       defines (reasoning only, no proof). A bounded model check after
+       run 21 found that the reasoning misses core reset, in which the
+       changed bit can reach a lane's stage-1 register; the finding is open.
+     - Run record of runs 09 and 10, Section 5; run record of run 21
 
 2 Change 1: SRAM clock gating
 =============================

@@ -84,6 +84,21 @@ with, as in runs 11 to 18.
 3 Failed or unchecked
 =====================
 
-Nothing failed. The weaknesses listed in the records of runs 11 to 20 are
-unchanged: the rtl check's verdict rests on random cycles, the macros'
-power on typical-only views, and survivor 23 on reasoning.
+Nothing failed in run 21. The weaknesses listed in the records of runs 11
+to 20 are unchanged: the rtl check's verdict rests on random cycles, and the
+macros' power on typical-only views.
+
+After the run, a formal check of survivor 23 was tried with sby on the whole
+RTL, with the macros' read data free and ``scan_en`` and ``scan_mode`` held
+at 0. Its scripts were not committed. It gave three results:
+
+- An unbounded PDR run of the functional cycles ended with no answer after
+  40 minutes (frame 27), so the survivor is still unproved.
+- A damaged copy, in which the sampler's ``lane_valid0`` ignores
+  ``issue_valid``, failed as it must (counterexample at step 10).
+- A bounded check that includes core-reset cycles failed at step 1 on the
+  unchanged design. Both ``bypass_d`` and the lanes' stage-1 registers load
+  during core reset, so the changed bit can reach a stage-1 register. The
+  argument of the release 1.0 record (runs 09 and 10, Section 5) does not
+  cover reset. Whether the bit then reaches a port or a macro was not
+  checked.

@@ -111,11 +111,11 @@ answer, so the mutant stays unproved.
 ## Targets and results
 
 Figures are from the release 1.1 layout (run 11 layout, rebuilt bit for bit
-in runs 12, 14 and 18). Sign-off figures are from run 11 (whole run started at
+in runs 12, 14, 18 and 21). Sign-off figures are from run 11 (whole run started at
 commit 665b7c9, ECO script of 691e67c) and own-check figures from the own
-checks of run 11 on that layout, unless named; runs 16, 17 and 18 (122c4aa)
+checks of run 11 on that layout, unless named; runs 16, 17, 18 (122c4aa) and 21 (5cc5ee2)
 gave the same sign-off figures (the record did not change), and the own
-checks of runs 14 and 18 the same own-check figures. `runs/index.rst` lists
+checks of runs 14, 18 and 21 the same own-check figures. `runs/index.rst` lists
 every run with its commit.
 
 | Target | Specification | Result | Status | Source |

@@ -482,6 +482,13 @@ to the first issue of the last pass, divided by the number of passes between
 them. It is measured on the one-pass layer of the workload run, where the chain
 of Section 4.4 binds.
 
+The NoC read latency of the testbench's memory model is set by
+``+noc_latency`` (64 cycles by default). After its idle window, the workload
+run repeats its jobs at the latency that ``+second_latency`` gives (72 cycles,
+which is 60 ns at 1,200 MHz) and reports that part as
+``pass_cycles_latency72``. The throughput target applies to the 64-cycle
+figure alone.
+
 5 Timing
 ========
 
@@ -1144,8 +1151,10 @@ Each enable path thus loses about one gate delay against its check in release
 10.3 ECO
 --------
 
-Release 1.0's RTL, testbench and flow stay as they are, so ``make`` still
-rebuilds its layout. The RTL change and the added testbench check are one
+Release 1.0's RTL and flow stay as they are, so ``make`` still rebuilds its
+layout. Its testbench later gained the latency setting and the second
+workload part of Section 4.8, which leave every earlier check and figure
+unchanged. The RTL change and the added testbench check are one
 patch, which make applies to a copy. The patched copy is synthesized with
 release 1.0's synthesis script, and that netlist is the reference for
 sign-off's equivalence check. The ECO script reads the final database of

@@ -65,7 +65,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +second_latency=72",
       "+test=jobs +case=onepass +seed=1",
       "+test=jobs +case=channels32 +seed=2",
       "+test=jobs +case=quadrant +seed=3",

@@ -62,7 +62,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "+test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
 

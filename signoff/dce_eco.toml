@@ -63,7 +63,7 @@ model = ["build/eco/source/tb/dce_tb_macro_clocks.sv", "build/eco/source/tb/mode
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "+test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
 

@@ -51,6 +51,7 @@ module dce_tb;
   real  fabric_period = 4.0;
   real  fabric_phase  = 0.0;
   int   seed          = 1;
+  int   noc_latency   = 64;
   logic core_clk      = 1'b0;
   logic fabric_clk    = 1'b0;
   logic core_rst_n    = 1'b0;
@@ -68,6 +69,17 @@ module dce_tb;
       $finish;
     end
     fabric_phase = 0.25 + real'((seed * 1361) % 3500) / 1000.0;
+
+    // NoC read latency
+    if ($value$plusargs("noc_latency=%d", noc_latency)) begin
+      if (noc_latency < 1 || noc_latency > 1000) begin
+        fail($sformatf("noc_latency=%0d out of range", noc_latency));
+        $finish;
+      end
+      note($sformatf("NoC read latency %0d cycles", noc_latency));
+    end
+    memory.latency_min = noc_latency;
+    memory.latency_max = noc_latency;
     clocks_ready = 1'b1;
   end
 
@@ -973,11 +985,13 @@ module dce_tb;
     $finish;
   endtask
 
-  function automatic void set_traffic(int ar_stall, int r_stall, int latency_max, int ready_pct);
+  // A burst returns after noc_latency cycles plus a random extra of up to
+  // extra_latency cycles.
+  function automatic void set_traffic(int ar_stall, int r_stall, int extra_latency, int ready_pct);
     memory.ar_stall_pct = ar_stall;
     memory.r_stall_pct  = r_stall;
-    memory.latency_min  = 64;
-    memory.latency_max  = latency_max;
+    memory.latency_min  = noc_latency;
+    memory.latency_max  = noc_latency + extra_latency;
     sink.ready_pct      = ready_pct;
   endfunction
 
@@ -1064,49 +1078,69 @@ module dce_tb;
   // Test: sustained workload and power windows
   // --------------------------------------------------------------------------
 
+  // Receiver stalls in job 1 (two column groups, 128 beats a tile): from
+  // quadrant 3 of column group 0 in tiles 0 and 1, long enough in tile 1 to
+  // stall issue in the next pass, and from quadrant 1 in tile 3, which
+  // keeps the quadrant 3 finals waiting at issue. Tile 2 is left alone
+  // because it holds the partial-load window.
+  task automatic run_workload_jobs();
+    int holds_before = sink.holds_started;
+    int held_before  = sink.held_valid;
+
+    sink.hold_at(1, 48, 400);
+    sink.hold_at(1, 128 + 48, 900);
+    sink.hold_at(1, 3 * 128 + 16, 600);
+    run_jobs();
+    if (sink.holds_started - holds_before != 3 || sink.held_valid - held_before < 1000)
+      fail($sformatf("backpressure on job 1: %0d of 3 holds made, %0d cycles with a beat waiting",
+                     sink.holds_started - holds_before, sink.held_valid - held_before));
+    note($sformatf("backpressure on job 1: %0d cycles with a beat waiting", sink.held_valid - held_before));
+  endtask
+
+  // Cycles per pass of job 0, from its second pass to its last. The
+  // completion number of job 0 selects the workload part.
+  function automatic bit report_pass_cycles(string figure, int completion,
+                                            output int first_pass, output int last_pass);
+    int     passes = completion == 0 ? 0 : passes_at_end[completion - 1];
+    longint span;
+    real    per_pass;
+
+    first_pass = passes + 1;
+    last_pass  = passes_at_end[completion] - 1;
+    if (last_pass - first_pass < 1) begin
+      fail($sformatf("job 0 has %0d passes, too few to measure", passes_at_end[completion] - passes));
+      return 1'b0;
+    end
+    span     = pass_start_cycle[last_pass] - pass_start_cycle[first_pass];
+    per_pass = real'(span) / real'(last_pass - first_pass);
+    note($sformatf("pass starts of job 0: %0d, cycles %0d to %0d, %0.2f cycles per pass",
+                   passes_at_end[completion] - passes, pass_start_cycle[first_pass],
+                   pass_start_cycle[last_pass], per_pass));
+    $display("FIGURE %s %0d", figure, (span + (last_pass - first_pass) - 1) / (last_pass - first_pass));
+    return 1'b1;
+  endfunction
+
   task automatic run_workload();
     int      first_pass;
     int      last_pass;
     int      partial;
-    longint  span;
-    real     per_pass;
     realtime idle_start;
     int      bursts_before;
     int      beats_before;
+    int      second_latency;
+    int      completion;
 
     if (jobs.size() != 2) begin
       fail($sformatf("workload case has %0d jobs, expected 2", jobs.size()));
       return;
     end
-    set_traffic(0, 0, 64, 100);
+    set_traffic(0, 0, 0, 100);
     poll_while_waiting = 1'b0;
+    run_workload_jobs();
 
-    // Receiver stalls in job 1 (two column groups, 128 beats a tile): from
-    // quadrant 3 of column group 0 in tiles 0 and 1, long enough in tile 1 to
-    // stall issue in the next pass, and from quadrant 1 in tile 3, which
-    // keeps the quadrant 3 finals waiting at issue. Tile 2 is left alone
-    // because it holds the partial-load window.
-    sink.hold_at(1, 48, 400);
-    sink.hold_at(1, 128 + 48, 900);
-    sink.hold_at(1, 3 * 128 + 16, 600);
-    run_jobs();
-    if (sink.holds_started != 3 || sink.held_valid < 1000)
-      fail($sformatf("backpressure on job 1: %0d of 3 holds made, %0d cycles with a beat waiting",
-                     sink.holds_started, sink.held_valid));
-    note($sformatf("backpressure on job 1: %0d cycles with a beat waiting", sink.held_valid));
-
-    // Throughput of job 0: second pass to last pass
-    first_pass = 1;
-    last_pass  = passes_at_end[0] - 1;
-    if (last_pass - first_pass < 1) begin
-      fail($sformatf("job 0 has %0d passes, too few to measure", passes_at_end[0]));
+    // Full load
+    if (!report_pass_cycles("pass_cycles", 0, first_pass, last_pass))
       return;
-    end
-    span     = pass_start_cycle[last_pass] - pass_start_cycle[first_pass];
-    per_pass = real'(span) / real'(last_pass - first_pass);
-    note($sformatf("pass starts of job 0: %0d, cycles %0d to %0d, %0.2f cycles per pass",
-                   passes_at_end[0], pass_start_cycle[first_pass], pass_start_cycle[last_pass], per_pass));
-    $display("FIGURE pass_cycles %0d", (span + (last_pass - first_pass) - 1) / (last_pass - first_pass));
     $display("FIGURE full_start_ns %0d", longint'($ceil(pass_start_time[first_pass])));
     $display("FIGURE full_end_ns %0d", longint'($floor(pass_start_time[last_pass])));
 
@@ -1134,6 +1168,23 @@ module dce_tb;
       fail("read or stream traffic during the idle window");
     $display("FIGURE idle_start_ns %0d", longint'($ceil(idle_start)));
     $display("FIGURE idle_end_ns %0d", longint'($floor($realtime)));
+
+    // Second part at another NoC latency. It starts after the idle window,
+    // so the power windows are the same with or without it.
+    if (!$value$plusargs("second_latency=%d", second_latency))
+      return;
+    if (second_latency < 1 || second_latency > 1000) begin
+      fail($sformatf("second_latency=%0d out of range", second_latency));
+      return;
+    end
+    note($sformatf("second part at %0d cycles of NoC read latency", second_latency));
+    watchdog_ns = $realtime + 50000.0 + real'(case_passes()) * 576.0 * core_period * 12.0;
+    memory.latency_min = second_latency;
+    memory.latency_max = second_latency;
+    completion = sink.completed;
+    run_workload_jobs();
+    void'(report_pass_cycles($sformatf("pass_cycles_latency%0d", second_latency), completion,
+                             first_pass, last_pass));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1469,7 +1520,7 @@ module dce_tb;
     logic [31:0] events;
     realtime     asserted_at;
 
-    set_traffic(20, 20, 160, 70);
+    set_traffic(20, 20, 96, 70);
     configure(0);
     start_job(0);
     wait_ready();
@@ -1568,7 +1619,7 @@ module dce_tb;
     logic [31:0] events;
     realtime     asserted_at;
 
-    set_traffic(0, 0, 64, 100);
+    set_traffic(0, 0, 0, 100);
     for (int round = 0; round < 8; round++) begin
       bit  two   = round % 3 == 2;
       real delay = real'(round) * 2.6 + real'($urandom_range(1500)) / 1000.0;
@@ -1699,7 +1750,7 @@ module dce_tb;
     logic [31:0] status;
     logic [31:0] events;
 
-    set_traffic(0, 0, 96, 100);
+    set_traffic(0, 0, 32, 100);
     for (int pulse = 0; pulse < 8; pulse++) begin
       real     width          = pulse % 2 == 0 ? 1.0 : 200.0;
       bit      with_job       = pulse % 4 < 2;
@@ -1811,7 +1862,7 @@ module dce_tb;
     logic [31:0] status;
     logic [31:0] events;
 
-    set_traffic(0, 0, 64, 100);
+    set_traffic(0, 0, 0, 100);
     for (int step = 0; step < 10; step++) begin
       real     delay = -0.9 + 0.6 * real'(step) + real'($urandom_range(100)) / 1000.0;
       realtime asserted_at;
@@ -1950,7 +2001,7 @@ module dce_tb;
                                     MaskChannels, MaskBase, MaskBase, MaskBase, 32'h0};
 
     // Mid-traffic: two jobs accepted, reset while the first sends
-    set_traffic(15, 15, 128, 80);
+    set_traffic(15, 15, 64, 80);
     configure(0);
     start_job(0);
     wait_ready();
@@ -2002,7 +2053,7 @@ module dce_tb;
     // Two jobs queued; when the first completes, a third START is made and
     // the fabric reset hits it in flight. It runs with the words copied at
     // START, or is dropped.
-    set_traffic(0, 0, 64, 100);
+    set_traffic(0, 0, 0, 100);
     restart_accounting();
     configure(0);
     start_job(0);
@@ -2110,7 +2161,7 @@ module dce_tb;
 
     // Each register written in the first fabric cycle after release and
     // read in the second; a third access reads a reset value
-    set_traffic(10, 10, 96, 90);
+    set_traffic(10, 10, 32, 90);
     foreach (registers[r]) begin
       logic [31:0] value = $urandom;
       result_t result;
@@ -2192,13 +2243,13 @@ module dce_tb;
       "jobs":         begin
                         if (stalls)
                           set_traffic(10 + $urandom_range(20), 10 + $urandom_range(20),
-                                      64 + $urandom_range(160), 60 + $urandom_range(30));
+                                      $urandom_range(160), 60 + $urandom_range(30));
                         else
-                          set_traffic(0, 0, 80, 100);
+                          set_traffic(0, 0, 16, 100);
                         run_jobs();
                       end
       "errors":       begin
-                        set_traffic(10, 10, 128, 75);
+                        set_traffic(10, 10, 64, 75);
                         if (memory.poison_words.size() == 0)
                           fail($sformatf("case %s poisons no word", case_name));
                         run_jobs();

@@ -109,8 +109,9 @@ module dce_tb_axi_memory (
   // Traffic settings and counters
   // --------------------------------------------------------------------------
 
-  int latency_min     = 64;
-  int latency_max     = 64;
+  // Latencies are given by the testbench before the clocks start.
+  int latency_min     = 0;
+  int latency_max     = 0;
   int ar_stall_pct    = 0;
   int r_stall_pct     = 0;
   bit poison_single   = 1'b0;

@@ -25,7 +25,7 @@ TB_FILES   := tb/dce_tb_pkg.sv \
 # Runs
 # ----------------------------------------------------------------------------
 
-RUNS := "+test=workload" \
+RUNS := "+test=workload +second_latency=72" \
         "+test=jobs +case=onepass +seed=1" \
         "+test=jobs +case=channels32 +seed=2" \
         "+test=jobs +case=quadrant +seed=3" \

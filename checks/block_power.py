@@ -126,6 +126,8 @@ def main():
     parser.add_argument("--reference", help="figures of release 1.0, written by this script")
     parser.add_argument("--reference-def", help="release 1.0 layout that the reference was measured on")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--no-verdict", action="store_true",
+                        help="print the ratios as a reference, with no limit applied")
     arguments = parser.parse_args()
 
     work = os.path.abspath(arguments.build)
@@ -198,7 +200,14 @@ def main():
         return 1
     failures = 0
 
+    # Release 1.0 clocks its macros in every cycle, so its figures serve the
+    # ECO as a reference and are printed without a verdict.
     ratio = values["idle"]["block"] / full
+    if arguments.no_verdict:
+        print(f"     block_power idle/full {100 * ratio:5.1f}% (reference, no verdict)")
+        print(f"     block_power partial/full {100 * values['partial']['block'] / full:5.1f}% (reference, no verdict)")
+        return 0
+
     verdict = "PASS" if ratio <= IDLE_LIMIT else "FAIL"
     failures += verdict == "FAIL"
     print(f"{verdict} block_power idle/full {100 * ratio:5.1f}% (limit {100 * IDLE_LIMIT:.0f}%)")

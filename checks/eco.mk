@@ -81,19 +81,19 @@ base-traces:
 	python3 checks/workload_traces.py $(BASE_CHECKS_LAYOUT) --build $(BASE_CHECKS_TRACES) \
 		--threads $(CHECKS_THREADS)
 
-# Release 1.0 fails the whole-block idle ratio, since its macros are
-# clocked in every cycle. Its figures are written before the verdict, and
-# the full-load figure is all that the ECO is compared with. The figures
-# carry the digest of their layout, which the ECO's check compares, so
-# they are made only where they are missing.
+# Release 1.0 clocks its macros in every cycle and is not held to the
+# whole-block limits, so its figures are printed without a verdict. The
+# full-load figure is all that the ECO is compared with. The figures carry
+# the digest of their layout, which the ECO's check compares, so they are
+# made only where they are missing.
 $(BASE_CHECKS_FIGURES):
 	$(MAKE) --no-print-directory base-traces
 	python3 checks/block_power.py $(BASE_CHECKS_LAYOUT) --traces $(BASE_CHECKS_TRACES) \
-		--build $(dir $@) --threads $(CHECKS_THREADS) || test -s $@
+		--build $(dir $@) --threads $(CHECKS_THREADS) --no-verdict
 
 base-block-power:
 	python3 checks/block_power.py $(BASE_CHECKS_LAYOUT) --traces $(BASE_CHECKS_TRACES) \
-		--build $(dir $(BASE_CHECKS_FIGURES)) --threads $(CHECKS_THREADS)
+		--build $(dir $(BASE_CHECKS_FIGURES)) --threads $(CHECKS_THREADS) --no-verdict
 
 base-macro-clock:
 	python3 checks/macro_clock.py $(BASE_CHECKS_LAYOUT) --traces $(BASE_CHECKS_TRACES) \

@@ -6,6 +6,7 @@ dce,bench_idle_start_ns,23853
 dce,bench_partial_end_ns,22373
 dce,bench_partial_start_ns,21834
 dce,bench_pass_cycles,576
+dce,bench_pass_cycles_latency72,576
 dce,cell_area_um2,12777.2
 dce,core_area_um2,34750.9
 dce,die_area_um2,36413.3
@@ -26,6 +27,7 @@ dce_eco,bench_idle_start_ns,23853
 dce_eco,bench_partial_end_ns,22373
 dce_eco,bench_partial_start_ns,21834
 dce_eco,bench_pass_cycles,576
+dce_eco,bench_pass_cycles_latency72,576
 dce_eco,cell_area_um2,12783.5
 dce_eco,core_area_um2,34750.9
 dce_eco,die_area_um2,36413.3

@@ -144,12 +144,71 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds both 
 # ----------------------------------------------------------------------------
 
 # Synthesis recodes the carry-save sums and products of the multiplier
-# columns, so some of their bits have no register of the same name. The
-# synthesized netlist is proved equal to the RTL by the team's equivalence
-# check, and the final netlist equal to the synthesized one by sign-off.
+# columns. These 110 bits have no register of the same name in the final
+# netlist (the rtl check's points.txt) and every other MAC register is
+# compared by name. The product and total bits that they feed rest on the
+# check's random cycles. The synthesized netlist is proved equal to the RTL
+# by the team's equivalence check, and the final netlist equal to the
+# synthesized one by sign-off.
 [[retimed]]
-registers = ["u_mac.*"]
-reason    = "synthesis recodes the carry-save partial sums of the multipliers"
+registers = [
+  "u_mac.g_column[0].partial_sum[14]", "u_mac.g_column[0].partial_sum[15]",
+  "u_mac.g_column[0].partial_sum[30]", "u_mac.g_column[0].partial_sum[31]",
+  "u_mac.g_column[0].partial_sum[47]", "u_mac.g_column[0].partial_sum[79]",
+  "u_mac.g_column[0].partial_sum[94]", "u_mac.g_column[0].partial_sum[95]",
+  "u_mac.g_column[0].partial_sum[110]", "u_mac.g_column[0].partial_sum[111]",
+  "u_mac.g_column[0].partial_sum[126]", "u_mac.g_column[0].partial_sum[127]",
+  "u_mac.g_column[0].product[0][15]", "u_mac.g_column[0].product[1][15]",
+  "u_mac.g_column[0].product[2][15]", "u_mac.g_column[0].product[5][15]",
+  "u_mac.g_column[0].product[6][14]", "u_mac.g_column[0].product[6][15]",
+  "u_mac.g_column[0].product[7][15]", "u_mac.g_column[0].tree_carry[15]",
+  "u_mac.g_column[0].tree_carry[16]", "u_mac.g_column[0].tree_carry[17]",
+  "u_mac.g_column[0].tree_carry[18]", "u_mac.g_column[0].tree_sum[14]",
+  "u_mac.g_column[0].tree_sum[15]", "u_mac.g_column[0].tree_sum[16]",
+  "u_mac.g_column[0].tree_sum[17]", "u_mac.g_column[0].tree_sum[18]",
+  "u_mac.g_column[1].partial_sum[14]", "u_mac.g_column[1].partial_sum[30]",
+  "u_mac.g_column[1].partial_sum[31]", "u_mac.g_column[1].partial_sum[47]",
+  "u_mac.g_column[1].partial_sum[78]", "u_mac.g_column[1].partial_sum[79]",
+  "u_mac.g_column[1].partial_sum[95]", "u_mac.g_column[1].partial_sum[110]",
+  "u_mac.g_column[1].partial_sum[111]", "u_mac.g_column[1].partial_sum[126]",
+  "u_mac.g_column[1].partial_sum[127]", "u_mac.g_column[1].product[0][15]",
+  "u_mac.g_column[1].product[1][15]", "u_mac.g_column[1].product[3][14]",
+  "u_mac.g_column[1].product[3][15]", "u_mac.g_column[1].product[5][15]",
+  "u_mac.g_column[1].product[6][14]", "u_mac.g_column[1].product[6][15]",
+  "u_mac.g_column[1].product[7][14]", "u_mac.g_column[1].product[7][15]",
+  "u_mac.g_column[1].tree_carry[15]", "u_mac.g_column[1].tree_carry[16]",
+  "u_mac.g_column[1].tree_carry[17]", "u_mac.g_column[1].tree_carry[18]",
+  "u_mac.g_column[1].tree_sum[14]", "u_mac.g_column[1].tree_sum[15]",
+  "u_mac.g_column[1].tree_sum[16]", "u_mac.g_column[1].tree_sum[17]",
+  "u_mac.g_column[1].tree_sum[18]", "u_mac.g_column[2].partial_sum[14]",
+  "u_mac.g_column[2].partial_sum[15]", "u_mac.g_column[2].partial_sum[30]",
+  "u_mac.g_column[2].partial_sum[31]", "u_mac.g_column[2].partial_sum[47]",
+  "u_mac.g_column[2].partial_sum[94]", "u_mac.g_column[2].partial_sum[95]",
+  "u_mac.g_column[2].partial_sum[110]", "u_mac.g_column[2].partial_sum[111]",
+  "u_mac.g_column[2].partial_sum[126]", "u_mac.g_column[2].product[1][15]",
+  "u_mac.g_column[2].product[2][15]", "u_mac.g_column[2].product[5][15]",
+  "u_mac.g_column[2].product[6][14]", "u_mac.g_column[2].product[6][15]",
+  "u_mac.g_column[2].product[7][15]", "u_mac.g_column[2].tree_carry[15]",
+  "u_mac.g_column[2].tree_carry[16]", "u_mac.g_column[2].tree_carry[17]",
+  "u_mac.g_column[2].tree_carry[18]", "u_mac.g_column[2].tree_sum[14]",
+  "u_mac.g_column[2].tree_sum[15]", "u_mac.g_column[2].tree_sum[16]",
+  "u_mac.g_column[2].tree_sum[17]", "u_mac.g_column[2].tree_sum[18]",
+  "u_mac.g_column[3].partial_sum[14]", "u_mac.g_column[3].partial_sum[15]",
+  "u_mac.g_column[3].partial_sum[30]", "u_mac.g_column[3].partial_sum[31]",
+  "u_mac.g_column[3].partial_sum[47]", "u_mac.g_column[3].partial_sum[78]",
+  "u_mac.g_column[3].partial_sum[79]", "u_mac.g_column[3].partial_sum[95]",
+  "u_mac.g_column[3].partial_sum[110]", "u_mac.g_column[3].partial_sum[111]",
+  "u_mac.g_column[3].partial_sum[126]", "u_mac.g_column[3].product[1][15]",
+  "u_mac.g_column[3].product[2][15]", "u_mac.g_column[3].product[3][14]",
+  "u_mac.g_column[3].product[3][15]", "u_mac.g_column[3].product[6][14]",
+  "u_mac.g_column[3].product[6][15]", "u_mac.g_column[3].product[7][14]",
+  "u_mac.g_column[3].product[7][15]", "u_mac.g_column[3].tree_carry[15]",
+  "u_mac.g_column[3].tree_carry[16]", "u_mac.g_column[3].tree_carry[17]",
+  "u_mac.g_column[3].tree_carry[18]", "u_mac.g_column[3].tree_sum[14]",
+  "u_mac.g_column[3].tree_sum[15]", "u_mac.g_column[3].tree_sum[16]",
+  "u_mac.g_column[3].tree_sum[17]", "u_mac.g_column[3].tree_sum[18]"
+]
+reason    = "synthesis recodes the carry-save partial sums and products of the multipliers"
 
 # ----------------------------------------------------------------------------
 # Faults

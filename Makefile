@@ -19,6 +19,7 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/eco_views.mk
 include checks/eco.mk
+include checks/mutant_proof.mk
 
 .PHONY: all test ci model-test cases-check bench xcheck signoff-function \
         signoff-early signoff-placed floorplan-check layout-counts signoff release-signoff-run \

@@ -351,13 +351,19 @@ scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
      - Mutant 23 (bit 0 of the zero word of a masked single-read neighbour
        in the fetch unit set) survives every run.
      - Low
-     - None. The sampler masks the same neighbour again with the same mask,
-       so the change reaches no port, register of the register map or
-       macro; it is equivalent at every point that the DCE Specification
-       defines (reasoning only, no proof). A bounded model check after
-       run 21 found that the reasoning misses core reset, in which the
-       changed bit can reach a lane's stage-1 register; the finding is open.
-     - Run record of runs 09 and 10, Section 5; run record of run 21
+     - None, and the mutant stays a survivor. A cone check shows that the
+       changed bit can reach only the partial-sum macros' write data and
+       ``axis_tdata``. A k-induction proof shows that what core reset loads
+       into the lanes and the MAC, partial-sum and requantizer stages is
+       overwritten before any functional cycle reads it, which closes the
+       reset case found after run 21. A second proof shows that no
+       functional stage-1 load takes the changed bit, but only under three
+       unproved assumptions: a job ends with no sample or single read open,
+       the fetch unit is idle while the core is idle, and the NoC returns a
+       single-read burst as one beat. A bounded check from reset found no
+       failure in 48 steps. Each check fails on its damaged copy.
+     - ``make mutant-proof`` (run 22); run record of runs 22 and 23,
+       Section 5
 
 2 Change 1: SRAM clock gating
 =============================

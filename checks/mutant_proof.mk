@@ -1,0 +1,55 @@
+# ============================================================================
+# mutant_proof.mk : formal checks of mutant 23 and their fault runs
+# ============================================================================
+
+MUTANT_PROOF_BUILD   ?= build/mutant_proof
+MUTANT_PROOF_TIMEOUT ?= 3600
+MUTANT_PROOF_DEPTH   ?= 25
+
+MUTANT_PROOF = python3 checks/mutant_proof.py --build $(MUTANT_PROOF_BUILD) --timeout $(MUTANT_PROOF_TIMEOUT)
+
+MUTANT_PROOF_TASKS = cone bounded after-reset lane-zero functional
+
+.PHONY: mutant-proof $(foreach task,$(MUTANT_PROOF_TASKS),mutant-proof-$(task) mutant-proof-$(task)-fault)
+
+# Every check and every fault run
+mutant-proof: $(foreach task,$(MUTANT_PROOF_TASKS),mutant-proof-$(task) mutant-proof-$(task)-fault)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Ports and macro pins in the forward cone of single_rsp_d
+mutant-proof-cone:
+	$(MUTANT_PROOF) --task cone
+
+# Every property from the first core reset on, bounded
+mutant-proof-bounded:
+	$(MUTANT_PROOF) --task bounded --depth $(MUTANT_PROOF_DEPTH)
+
+# Nothing loaded during core reset reaches a written partial sum or a
+# stream beat, given the two lemmas below
+mutant-proof-after-reset:
+	$(MUTANT_PROOF) --task after_reset
+
+# Lane 0 takes part in every issued sample
+mutant-proof-lane-zero:
+	$(MUTANT_PROOF) --task lane_zero
+
+# A functional stage-1 load never takes the changed bit, given that a job
+# ends with its single reads closed and the fetch unit idle
+mutant-proof-functional:
+	$(MUTANT_PROOF) --task functional
+
+# ----------------------------------------------------------------------------
+# Fault runs
+# ----------------------------------------------------------------------------
+
+# Each passes only when its check fails on the damaged copy:
+#   cone         stream keep bits taken from the data
+#   bounded      sampler lanes loaded without the issue valid bit
+#   after-reset  column sum register loaded one stage early
+#   lane-zero    lane enable compared with < in place of <=
+#   functional   single-read data ready from reset and job start on
+$(foreach task,$(MUTANT_PROOF_TASKS),mutant-proof-$(task)-fault): mutant-proof-%-fault:
+	$(MUTANT_PROOF) --task $(subst -,_,$*) --fault $(if $(filter bounded,$*),--depth $(MUTANT_PROOF_DEPTH))

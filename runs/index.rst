@@ -40,6 +40,8 @@ of each run that decided something is in this folder under the run's number.
    19   122c4aa ECO, rtl only      --           --           --        --         --    --
    20   d583e73 release sign-off   +29.8        0            +11.2     --         0     12,784
    21   5cc5ee2 make signoff       +29.8        0            +11.2     --         0     12,784
+   22   20f87d2 rtl and function   --           --           --        --         --    --
+   23   20f87d2 make signoff       +29.8        0            +11.2     --         0     12,784
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -118,3 +120,92 @@ Run 21 is one ``make signoff`` with the release bars in a clean clone of
 of both releases at SS, TT and FF, and gave SIGNOFF PASS for release 1.0
 and for the ECO, with every own check of both passed. Its row gives the
 ECO's figures. Record: ``09_clean_typical.rst``.
+
+Run 22 is the working checkout's checks of commits 5c6b81b to 20f87d2: the
+rtl check of both configurations before and after ``[[retimed]]`` was
+narrowed to the recoded MAC bits, and ``signoff run --only
+lock,design,bench,coverage,mutants,gatesim --record`` of both configurations
+with the testbench's 72-cycle workload part. Run 23 is one ``make signoff``
+with the release bars in a clean clone of 20f87d2, which rebuilt both
+layouts bit for bit and gave SIGNOFF PASS for release 1.0 and for the ECO,
+with every own check of both passed (170 minutes, partly beside run 22).
+Its row gives the ECO's figures. Record: ``10_latency_retimed.rst``.
+
+Sign-off history
+================
+
+Table 2 gives the verdict of each whole sign-off run from release 1.0 on,
+with the number of checks passed, the faults caught and the record items
+within their bar.
+
+.. table:: Table 2. Whole sign-off runs
+
+   === ======= ============= ======= ================== ======== ========
+   Run Commit  Configuration Bars    Verdict            Faults   Record
+   === ======= ============= ======= ================== ======== ========
+   09  f6b8a8d dce           release PASS, 30 checks    14 of 14 22 of 22
+   10  f6b8a8d dce           release PASS, 30 checks    14 of 14 22 of 22
+   11  665b7c9 dce_eco       record  FAIL (rtl stopped) 6 of 6   written
+   12  369d64b dce           release PASS, 30 checks    14 of 14 22 of 22
+   12  369d64b dce_eco       release not started        --       --
+   13  369d64b dce_eco       release FAIL (faults)      9 of 10  22 of 22
+   14  8c7e555 dce           release PASS, 30 checks    14 of 14 22 of 22
+   14  8c7e555 dce_eco       release FAIL (rtl, faults) 9 of 10  --
+   15  8c7e555 dce_eco       record  stopped (memory)   --       --
+   16  8c7e555 dce_eco       record  PASS, 30 checks    6 of 6   written
+   17  7ca5c5a dce_eco       release PASS, 31 checks    10 of 10 22 of 22
+   18  122c4aa dce           release PASS, 30 checks    14 of 14 22 of 22
+   18  122c4aa dce_eco       release PASS, 31 checks    10 of 10 22 of 22
+   20  d583e73 dce           release PASS, 30 checks    15 of 15 22 of 22
+   20  d583e73 dce_eco       release PASS, 31 checks    11 of 11 22 of 22
+   21  5cc5ee2 dce           release PASS, 30 checks    15 of 15 22 of 22
+   21  5cc5ee2 dce_eco       release PASS, 31 checks    11 of 11 22 of 22
+   23  20f87d2 dce           release PASS, 30 checks    15 of 15 23 of 23
+   23  20f87d2 dce_eco       release PASS, 31 checks    11 of 11 23 of 23
+   === ======= ============= ======= ================== ======== ========
+
+Sign-off's rtl check compares the final netlist with the RTL register by
+register, and leaves the registers behind ``[[retimed]]`` and those it
+cannot decide to 20,000 random cycles. It stops with an error when nothing
+behind ``[[retimed]]`` changes in those cycles. Up to run 21 the list held
+all of ``u_mac``, and the 40 upper partial-sum bits (``u_psum`` sums, bits
+14 to 23) were the ones behind it. From run 22 it holds the 110 recoded MAC
+bits of each release, the partial sums are compared by name, and 37
+(release 1.0) or 41 (release 1.1) product and total bits are behind it.
+Table 3 gives each run's verdict and how many of those bits moved.
+
+.. table:: Table 3. Runs of the rtl check
+
+   === ======= ============= ======== ======= ===================== ========
+   Run Commit  Configuration List     Verdict Moved behind the list Time (s)
+   === ======= ============= ======== ======= ===================== ========
+   11  665b7c9 dce_eco       u_mac.*  stopped 0 of 40               5,298
+   13  369d64b dce_eco       u_mac.*  pass    9 of 40               4,658
+   14  8c7e555 dce_eco       u_mac.*  stopped 0 of 40               5,249
+   15  8c7e555 dce_eco       u_mac.*  pass    9 of 40               --
+   16  8c7e555 dce_eco       u_mac.*  pass    10 of 40              4,788
+   17  7ca5c5a dce_eco       u_mac.*  pass    9 of 40               3,647
+   18  122c4aa dce           u_mac.*  pass    10 of 40              3,928
+   18  122c4aa dce_eco       u_mac.*  pass    9 of 40               4,454
+   19  122c4aa dce_eco       u_mac.*  pass    9 of 40               1,442
+   19  122c4aa dce_eco       u_mac.*  pass    9 of 40               1,490
+   20  d583e73 dce           u_mac.*  pass    not recorded          --
+   20  d583e73 dce_eco       u_mac.*  pass    9 of 40               3,844
+   21  5cc5ee2 dce           u_mac.*  pass    10 of 40              2,146
+   21  5cc5ee2 dce_eco       u_mac.*  pass    9 of 40               --
+   22  5c6b81b dce           u_mac.*  pass    10 of 40              1,701
+   22  5c6b81b dce_eco       u_mac.*  pass    9 of 40               1,727
+   22  20f87d2 dce           110 bits pass    9 of 37               1,492
+   22  20f87d2 dce_eco       110 bits pass    8 of 41               1,472
+   22  20f87d2 dce           110 bits pass    9 of 37               1,262
+   22  20f87d2 dce_eco       110 bits pass    8 of 41               1,264
+   23  20f87d2 dce           110 bits pass    9 of 37               4,145
+   23  20f87d2 dce_eco       110 bits pass    8 of 41               3,921
+   === ======= ============= ======== ======= ===================== ========
+
+Runs 09 and 10 of release 1.0 passed the check with the list of ``u_mac.*``
+and did not record the bits moved. Release 1.0's check has not stopped in
+any run. In run 22 a first, shorter list of 90 bits, taken from the check's
+list of RTL registers without a partner, failed on 37 and 41 product and
+total bits whose inputs were recoded bits that it did not name. The list of
+110 bits adds them.

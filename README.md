@@ -31,8 +31,9 @@ The present state, commit 20f87d2, is signed off by run 23. One `make
 signoff SIGNOFF_FLAGS="--release -j 4"` from a clean checkout rebuilt both
 layouts bit for bit and gave SIGNOFF PASS for release 1.1 (31 checks,
 faults 11 of 11) and release 1.0 (30 checks, faults 15 of 15), with every
-own check passed (`runs/10_latency_retimed.rst`). The run-by-run history is
-in `runs/index.rst`.
+own check passed (`runs/10_latency_retimed.rst`). The commits after it add
+the formal checks of mutant 23, which `make signoff` does not run, and the
+records. The run-by-run history is in `runs/index.rst`.
 
 ## Targets and results
 

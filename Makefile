@@ -6,8 +6,9 @@ SHELL := /bin/bash
 
 BUILD   := build
 PYTHON  ?= python3
-SIGNOFF     := signoff run signoff/dce.toml
-SIGNOFF_ECO := signoff run signoff/dce_eco.toml
+SIGNOFF        := signoff run signoff/dce.toml
+SIGNOFF_ECO    := signoff run signoff/dce_eco.toml
+SIGNOFF_ERRORS := signoff run signoff/dce_eco_errors.toml
 
 include tools/tools.mk
 include tools/sim.mk
@@ -19,11 +20,16 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/eco_views.mk
 include checks/eco.mk
+include eco/error_responses.mk
+include tools/eco_errors.mk
+include tools/eco_errors_views.mk
+include checks/eco_errors.mk
 include checks/mutant_proof.mk
 
 .PHONY: all test ci model-test cases-check bench xcheck signoff-function \
         signoff-early signoff-placed floorplan-check layout-counts signoff release-signoff-run \
-        release-checks eco-signoff-run eco-own-checks eco-function clean
+        release-checks eco-signoff-run eco-own-checks eco-function eco-errors-function \
+        eco-errors-signoff-run eco-errors-own-checks clean
 
 all: place
 
@@ -58,6 +64,10 @@ signoff-function:
 eco-function: eco-source
 	$(SIGNOFF_ECO) --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
+# The patched copy of release 1.1.1 and its bench
+eco-errors-function: eco-errors-source
+	$(SIGNOFF_ERRORS) --only lock,design,bench --out $(BUILD)/signoff/eco_errors_function
+
 signoff-early: place
 	$(SIGNOFF) --early $(ORFS_RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
@@ -73,7 +83,8 @@ layout-counts:
 
 # Every level from a clean checkout to GDS, the hand-off views and their
 # checks, the whole sign-off run and the project's own checks, for release
-# 1.0 and for the SRAM clock-gating ECO on it (release 1.1).
+# 1.0, for the SRAM clock-gating ECO on it (release 1.1) and for the
+# error-response ECO on release 1.1 (release 1.1.1).
 # SIGNOFF_FLAGS=--release applies the release bars. Each step runs even when
 # an earlier one fails, so one run shows every miss; the target fails if any
 # step failed.
@@ -84,11 +95,19 @@ layout-counts:
 # by this make, before the ECO's two steps start: two makes of them at once
 # wrote the same files and spoilt both, and a fault copied before they
 # existed made them again and ran out of time.
+#
+# Release 1.1.1 starts from release 1.1's final database, and is built and
+# signed off once the two earlier sign-off runs have ended, because no more
+# than two whole runs fit at once in this machine's 47 GB. Its faults then
+# copy a build folder that no other step is writing. Its traces and release
+# 1.0's figures are made before its two steps, as for release 1.1.
 signoff: final
 	status=0; \
 	$(MAKE) -o final views || status=1; \
 	$(MAKE) --no-print-directory -o final -k -j 4 \
 		release-signoff-run release-checks eco-signoff-run eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory -o final -k -j 4 \
+		eco-errors-signoff-run eco-errors-own-checks || status=1; \
 	exit $$status
 
 release-signoff-run:
@@ -115,11 +134,23 @@ eco-own-checks: eco-views eco-figures
 	$(MAKE) eco-eqcheck || status=1; \
 	exit $$status
 
+eco-errors-signoff-run: eco-errors-synth eco-errors-views eco-errors-figures
+	$(SIGNOFF_ERRORS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dce_eco_errors
+
+eco-errors-own-checks: eco-errors-views eco-errors-figures
+	status=0; \
+	$(MAKE) eco-errors-handoff-checks || status=1; \
+	$(MAKE) eco-errors-checks || status=1; \
+	$(MAKE) eco-errors-xcheck || status=1; \
+	$(MAKE) eco-errors-crossing || status=1; \
+	$(MAKE) eco-errors-eqcheck || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test cases-check signoff-function eco-function place eqcheck signoff-early signoff-placed floorplan-check xcheck
+ci: model-test cases-check signoff-function eco-function eco-errors-function eco-errors-crossing place eqcheck signoff-early signoff-placed floorplan-check xcheck
 
 test: ci
 

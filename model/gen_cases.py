@@ -24,6 +24,11 @@ MAX_JOBS = 16
 MAX_BEATS = 1 << 18
 MAX_READ_RUNS = 1 << 16
 
+# Bits 31:28 of a poison.hex line select the bursts that answer the word with
+# an error. Offsets are read in two-beat bursts for the box and in one-beat
+# bursts for the sampler, so a poisoned offset word can fail one read alone.
+POISON_READS = {"every": 0, "sampler": 1, "box": 2}
+
 
 class CaseError(Exception):
     pass
@@ -167,6 +172,7 @@ class Case:
         self.regions = []
         self.jobs = []
         self.poison = []
+        self.poison_reads = {}
         self.results = []
         self.clean_results = []
 
@@ -214,13 +220,22 @@ class Case:
     def repeat_job(self, job):
         self.jobs.append(job)
 
-    def poison_word(self, address):
+    def poison_word(self, address, reads="every"):
         word = address // WORD_BYTES
         self.expect(any(start <= word < end for start, end in self.regions),
                     f"poisoned word 0x{word:x} outside every region")
         self.expect(self.memory[word * WORD_BYTES:(word + 1) * WORD_BYTES].any(),
                     f"poisoned word 0x{word:x} holds only zeros")
+        if reads != "every":
+            self.expect(any(job.offset_base <= address < job.offset_base + model.offset_bytes(job)
+                            for job in self.jobs),
+                        f"word 0x{word:x} fails the {reads} read only, but holds no offsets")
+            self.poison_reads[word] = reads
         self.poison.append(word)
+
+    def sampler_poison(self):
+        """Poisoned words as the sampler sees them; a failed box read leaves it the good offsets."""
+        return [word for word in self.poison if self.poison_reads.get(word) != "box"]
 
     def poisoned(self, job):
         ranges = [(job.input_base, model.input_bytes(job)), (job.offset_base, model.offset_bytes(job)),
@@ -230,7 +245,7 @@ class Case:
 
     def run(self):
         self.expect(len(self.jobs) <= MAX_JOBS, "too many jobs")
-        self.results = [model.run_job(self.memory, job, COLUMNS, self.poison)
+        self.results = [model.run_job(self.memory, job, COLUMNS, self.sampler_poison())
                         for job in self.jobs]
         if self.poison:
             self.clean_results = [model.run_job(self.memory, job, COLUMNS)
@@ -281,7 +296,8 @@ class Case:
         lines = [HEADER] + [f"{base + start:08x}{base + end:08x}" for start, end in regions] + ["0" * 16]
         write_lines(folder / "regions.hex", lines)
 
-        lines = [HEADER] + [f"{base + word:08x}" for word in sorted(set(self.poison))] + ["ffffffff"]
+        lines = [HEADER] + [f"{POISON_READS[self.poison_reads.get(word, 'every')] << 28 | base + word:08x}"
+                            for word in sorted(set(self.poison))] + ["ffffffff"]
         write_lines(folder / "poison.hex", lines)
 
         lines = [HEADER]
@@ -964,8 +980,102 @@ def case_offset_errors():
     return case
 
 
+def offset_address(job, k, x, y):
+    return job.offset_base + ((k * job.height + y) * job.width + x) * 4
+
+
+def one_tap_weights(k):
+    """Output 0 takes input channel 0 at tap k, so each result is one sample."""
+    weights = np.zeros((TAPS, 8, 1), np.int64)
+    weights[k, 0, 0] = 1
+    return weights
+
+
+def outside_fill(region, x0, y0, width, height):
+    """A neighbour inside the image lies outside the region that the fill wrote."""
+    for x, y in ((x0, y0), (x0 + 1, y0), (x0, y0 + 1), (x0 + 1, y0 + 1)):
+        if 0 <= x < width and 0 <= y < height:
+            if region.fill is None:
+                return True
+            fill_x0, fill_x1, fill_y0, fill_y1 = region.fill
+            if not (fill_x0 <= x <= fill_x1 and fill_y0 <= y <= fill_y1):
+                return True
+    return False
+
+
+def in_window(region, x0, y0):
+    return 0 <= x0 - region.origin_x <= WINDOW - 2 and 0 <= y0 - region.origin_y <= WINDOW - 2
+
+
+def case_fill_errors():
+    case = Case("fill_errors", 22, 0xAC70)
+    rng = case.rng
+
+    # Box-offset beat of tap 5, row 0, pixels 4 to 7. Without it the box of
+    # tile 0 ends at x = 9, and the sample of pixel (7, 0) at x = 11.5 lies
+    # in the window but beyond the fill.
+    offsets = Offsets(16, 8)
+    offsets.dx[5, 0, 7] = fixed(3.5)
+    box_job = case.add_job(random_inputs(rng, 16, 8, 8), offsets, one_tap_weights(5), ["shift0"])
+    box_word = offset_address(box_job, 5, 4, 0)
+    case.poison_word(box_word, reads="box")
+
+    # Sampler-offset beats as (tap, first pixel x, y) that put four samples
+    # back on their own pixels: beyond the fill of x = 0 to 4, in a tile with
+    # no live sample, and in the empty quadrant of a quadrant-mode tile
+    sampler_beats = []
+    offsets = Offsets(16, 8)
+    offsets.dx[:] = fixed(-5)
+    job = case.add_job(random_inputs(rng, 16, 8, 8), offsets, one_tap_weights(4), ["shift0"])
+    sampler_beats.append((job, 4, 4, 0))
+
+    offsets = Offsets(8, 8)
+    offsets.dx[:] = fixed(100)
+    job = case.add_job(random_inputs(rng, 8, 8, 8), offsets, one_tap_weights(4), ["shift0"])
+    sampler_beats.append((job, 4, 0, 0))
+
+    offsets = Offsets(64, 8)
+    offsets.shift(tile_pixels(0, 0, [1]), fixed(40), 0)
+    offsets.shift(tile_pixels(0, 0, [3]), fixed(100), 0)
+    job = case.add_job(random_inputs(rng, 64, 8, 8), offsets, one_tap_weights(4), ["shift0"])
+    sampler_beats.append((job, 4, 4, 4))
+
+    for job, k, x, y in sampler_beats:
+        case.poison_word(offset_address(job, k, x, y), reads="sampler")
+
+    results = case.run()
+
+    # the failed box read: the box as the design sees it, the sample as the sampler does
+    clean = results[0]
+    seen = model.run_job(case.memory, box_job, COLUMNS, [box_word // WORD_BYTES]).tiles[0].regions[0]
+    case.expect(seen.fill == (0, 9, 0, 7), f"tile 0 fill without the box beat is {seen.fill}")
+    x0, y0 = int(clean.x0[5, 0, 7]), int(clean.y0[5, 0, 7])
+    case.expect(in_window(seen, x0, y0) and outside_fill(seen, x0, y0, 16, 8),
+                f"sample at ({x0}, {y0}) is not in the window beyond the fill")
+    case.expect(clean.outputs[0, 7, 0] != 0, "the far sample of pixel (7, 0) reads zero")
+
+    # the failed sampler reads: every zeroed sample live, in its window and beyond its fill
+    for (job, k, x, y), result, plain in zip(sampler_beats, results[1:], case.clean_results[1:]):
+        tile = plain.tiles[x // TILE + y // TILE * job.tiles_x]
+        region = tile.regions[(x % TILE) // 4 + 2 * ((y % TILE) // 4)]
+        live = model.live_mask(result.x0, result.y0, job.width, job.height)
+        for px in range(x, x + 4):
+            sx, sy = int(result.x0[k, y, px]), int(result.y0[k, y, px])
+            case.expect(bool(live[k, y, px]), f"zeroed sample of pixel ({px}, {y}) is not live")
+            case.expect(in_window(region, sx, sy) and outside_fill(region, sx, sy, job.width, job.height),
+                        f"zeroed sample of pixel ({px}, {y}) is not in the window beyond the fill")
+        case.expect(np.any(result.outputs[y, x:x + 4] != plain.outputs[y, x:x + 4]),
+                    f"poisoned beat at ({x}, {y}) changes no result")
+    case.expect(case.clean_results[2].tiles[0].live == 0, "the 8 x 8 job has live samples")
+    quadrant_tile = case.clean_results[3].tiles[0]
+    case.expect(quadrant_tile.quadrant_mode and quadrant_tile.regions[3].fill is None,
+                "tile 0 of the wide job has no empty quadrant")
+    return case
+
+
 CASES = [case_workload, case_onepass, case_channels32, case_quadrant, case_border,
-         case_extremes, case_box32, case_errors, case_small, case_offset_errors]
+         case_extremes, case_box32, case_errors, case_small, case_offset_errors,
+         case_fill_errors]
 
 
 # ----------------------------------------------------------------------------

@@ -88,7 +88,8 @@ share a tap with a macro gate and arrive up to 10.5 ps later than in release
 
 ``core_rst_n`` resets the core domain and ``fabric_rst_n`` the fabric domain.
 Both are active low, may assert at any time without a clock, and are released
-inside the block through reset synchronizers. No order is required between
+inside the block through reset synchronizers. ``core_clk`` must run from the
+release of ``core_rst_n`` until STATUS.CORE_RESET returns to 0. No order is required between
 them. The outcome of each reset alone is defined in the DCE Interface
 Specification, Section 6.
 
@@ -131,8 +132,9 @@ The north edge carries the 180 AXI pins, most of them the 128 bits of
 ------------------
 
 The block is a read-only AXI4 master with one ID. It issues INCR bursts of 1 to
-16 beats of 16 bytes that do not cross a 4 KB boundary, and it keeps
-``axi_rready`` high while the core is out of reset. The throughput figure of
+16 beats of 16 bytes that do not cross a 4 KB boundary. ``axi_rready``
+rises when the core takes its first job after a core reset and stays high
+until the next core reset, so it is high whenever a read is outstanding. The throughput figure of
 the DCE Specification, Section 4, assumes that the NoC returns the first beat
 of a burst within 64 cycles of the address and then one beat per cycle.
 

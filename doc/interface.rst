@@ -47,7 +47,9 @@ The block has two clock domains. Table 1 lists their ports.
    scan_out         out   8       core       Scan chain outputs
    ================ ===== ======= ========== ====================================================
 
-``scan_mode`` must be low in functional operation. ``scan_en`` must be low
+In functional mode each clock runs at 90% to 100% of the rated frequency
+that Table 1 gives, because the crossings of the DCE Specification, Section
+6.1, rest on the rated core period. ``scan_mode`` must be low in functional operation. ``scan_en`` must be low
 whenever ``scan_mode`` is low.
 
 2.2 AXI4 read master
@@ -77,7 +79,9 @@ ties them to their defaults. Table 2 lists the ports.
    ================ ===== ======= =============================================================
 
 A request is issued only when space for all its beats is reserved at its
-destination, so ``axi_rready`` is high whenever the core is out of reset.
+destination. ``axi_rready`` rises when the core takes its first job after a
+core reset and stays high until the next core reset, so it is high whenever
+a read is outstanding.
 Every address lies inside the memory regions of Section 4, and no halo or
 single read addresses a pixel outside the image.
 
@@ -131,7 +135,8 @@ defines the used ones. Table 4 lists the ports.
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a rising edge of ``fabric_clk``. Reads and writes of registers
-complete with zero wait states and OKAY. A transfer whose ``ahb_hsize`` is not
+complete with zero wait states and OKAY. A read returns the effect of every
+earlier write, also of one in the cycle before. A transfer whose ``ahb_hsize`` is not
 3'b010 (32 bits), or whose address is not word aligned, gets the two-cycle
 ERROR response and has no effect. An address with no register reads zero and
 ignores writes, with OKAY. BUSY and IDLE transfers get a zero-wait OKAY.
@@ -213,9 +218,14 @@ changes nothing but sets ``EVENTS.REFUSED``. A start is in flight for at most
 8 fabric cycles after the write.
 
 A job completes when the last beat of its last tile has been taken on the
-stream. Its completion decrements JOBS and sets ``EVENTS.DONE`` (and
-``EVENTS.ERROR`` if any of its read beats had an error response) within 5
-fabric cycles.
+stream. No read of a job is outstanding when its last beat is taken. The
+completion is counted within 6 fabric cycles. JOBS decrements and
+``EVENTS.DONE`` is set in the same fabric cycle, the cycle in which the
+completion is counted, and ``EVENTS.ERROR`` is set in that cycle too if any
+of the job's read beats had an error response. The done and error counts
+cross the clock domains as separately synchronized bits, and the done count
+passes one more fabric register than the error count, so the error bit of a
+completion has always arrived when its done bit is decoded.
 
 3.3 Requests that meet
 ----------------------
@@ -293,8 +303,8 @@ COLUMNS x 8 weights of one tap and channel group, padded to whole beats:
 WB = ceil(COLUMNS / 2) beats. Byte 8c + l of a tap record is the signed weight
 of output channel q * COLUMNS + c, input channel 8g + l, tap k. The
 requantization parameters follow the tap records of the column group, one word
-per column, padded to SB = ceil(COLUMNS / 4) beats. Weights of absent input or
-output channels must be zero.
+per column, padded to SB = ceil(COLUMNS / 4) beats. The padding is ignored.
+Weights of absent input or output channels must be zero.
 
    tap record (q, g, k) = WEIGHT_BASE + q * QS + (9g + k) * WB * 16
    parameters (q)       = WEIGHT_BASE + q * QS + 9 * G * WB * 16
@@ -388,6 +398,12 @@ a pulse of 1 ns:
 * If JOBS is not zero, JOBS becomes 0 and ``EVENTS.ABORTED`` is set. A start in
   flight is withdrawn and counts as abandoned.
 
+READY falls one fabric cycle before CORE_RESET rises and JOBS clears.
+``core_rst_n`` may assert without a clock, but ``core_clk`` must run from its
+release until STATUS.CORE_RESET returns to 0. CORE_RESET returns to 0 within
+6 fabric cycles of the release of ``core_rst_n``. After the release
+``axi_rready`` stays low until the core takes its first job.
+
 After the release the core accepts no start until it has seen the start
 request low, so a request from before the reset never starts a job. The
 first START after CORE_RESET returns to 0 runs normally.
@@ -415,7 +431,9 @@ and no start in flight. While RECOVERING is 1 the completions of the earlier
 jobs are discarded and START is refused, so a completion of an earlier job is
 never credited to a later one. A start that was in flight when the fabric
 reset asserted either starts a job, which is among the earlier jobs, or is
-dropped. Its configuration words are held stable, because the words that cross
+dropped. RECOVERING returns to 0 within 8 fabric cycles after the last beat of
+the last earlier job is taken. After a fabric reset, JOBS and BUSY count only
+the jobs started since it, and earlier jobs show in RECOVERING alone. Its configuration words are held stable, because the words that cross
 are loaded only while no request or acknowledge is high and are not cleared by
 reset.
 

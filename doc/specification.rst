@@ -154,9 +154,13 @@ The rules below decide the mode and the window of each quadrant.
 At issue, a live sample is in the window when 0 <= x0 - OX <= 30 and
 0 <= y0 - OY <= 30, which places its 2x2 neighbourhood inside the 32x32
 window. A live sample outside the window is a single read, and the check is
-made in both modes. In normal mode every live sample lies inside the tile
-window unless an error response replaced a box or sampler-offset beat by zero,
-so single reads then keep the halo addresses inside the window. For a single
+made in both modes. A halo copy holds only its fill region, so a live sample
+is also a single read when one of its neighbours inside the image lies outside
+the fill region of its copy, and every live sample of an empty fill is a single
+read. Without error responses every live sample lies inside its window and
+fill region, since the boxes are formed from the same offsets. An error
+response that replaces a box-offset or sampler-offset beat by zero can put a
+sample beside the fill region, and that sample is then read alone. For a single
 read the sequencer sends the neighbour
 position, the channel group and the mask of neighbours inside the image to the
 fetch unit. The fetch unit reads the two to four beats that hold the
@@ -218,8 +222,10 @@ The refill margin is derived in Section 4.5.
 
 The fetch unit serves five request streams, listed in Table 3 in priority
 order on the AR channel. A request is issued only when its destination has
-space reserved for all its beats. A destination therefore cannot refuse a beat,
-and ``axi_rready`` stays high. Because each destination accepts one beat per
+space reserved for all its beats. A destination therefore cannot refuse a beat.
+``axi_rready`` comes from a register on the fetch unit's clock, which stops
+while no job is queued, so it rises when the core takes its first job after a
+core reset and stays high until the next core reset. Because each destination accepts one beat per
 cycle, the R channel needs no skid buffer beyond the destinations.
 
 .. table:: Table 3. Request streams in AR priority order
@@ -594,9 +600,16 @@ no hold check.
 
 The configuration words settle within one core period of their load, and the
 core samples them at least two core cycles after the request rises, which
-follows the load by at least one fabric cycle. The Gray counters change one bit
-per completion, and the bound of one core period keeps the skew between bits
-below the 4.0 ns fabric period. The core reset passes a reset synchronizer
+follows the load by at least one fabric cycle. Each Gray counter changes one
+bit per completion, and the bound of one core period keeps the skew between
+bits below the 4.0 ns fabric period. The done and error bits of one completion
+can still resolve one fabric cycle apart in their synchronizers. The done count
+therefore passes one more fabric register than the error count, and the error
+count is taken only in a cycle in which the done count moves, so DONE and
+ERROR of one completion are set in the same fabric cycle. Completions are
+discarded while the core reset is seen in the fabric domain and for the cycle
+in which CORE_RESET is still reported after it, which covers the extra
+register, so a core reset discards both or neither. The core reset passes a reset synchronizer
 before ``dce_sync``. It reaches the fabric flops through two synchronous
 stages, and a pulse of 1 ns is held for at least two fabric cycles.
 
@@ -1203,3 +1216,77 @@ views are typical only.
    Worst setup at SS, hold at FF            +31.8, +12.0 ps    +29.8, +11.2 ps
    Cells added by the ECO                   --                 24 (12 removed)
    ======================================== ================== ==================
+
+11 Release 1.1.1: error responses
+=================================
+
+Release 1.1.1 mends two faults of releases 1.0 and 1.1 that only error
+responses show. There, the window test of Section 2.3 did not look at the
+fill region, so a sample moved beside it by a zeroed offset beat, or any live
+sample of an empty fill, read halo words that the fill had not written. And
+the done and error counts were decoded apart, so DONE could be set one fabric
+cycle before ERROR, and a core reset between the two lost ERROR. The mend is a
+functional ECO on the routed database of release 1.1, so that the outline,
+pins and LEF of release 1.0 stay valid at the NPU top.
+
+11.1 Logic
+----------
+
+``dce_seq`` keeps each halo copy's fill region beside its origin, as five-bit
+bounds counted from the origin, and an empty flag. The bounds are exact
+because the fill region lies inside the window. At stage C the sequencer tests
+both neighbour columns and rows of the sample against the bounds of its copy,
+and a neighbour inside the image that lies outside them, or an empty fill,
+makes the sample a single read (Section 2.3). The test runs in parallel with
+the window test, on stage-D paths that had 420 ps of setup slack at SS in
+release 1.1 (run 24).
+
+``dce_config`` passes the done count through one more fabric register, takes
+the error count only in a cycle in which the done count moves, and discards
+completions also while CORE_RESET is still reported (Section 6.1).
+
+Table 20 lists the new registers.
+
+.. table:: Table 20. Registers added by release 1.1.1
+
+   ======================================== ====== ===============================
+   Register                                 Bits   Clock
+   ======================================== ====== ===============================
+   ``u_seq.copy_fill_x0``, ``x1``,          40     a new clock gate per copy, with
+   ``y0``, ``y1`` (two copies)                     the enable of the copy's origin
+   ``u_seq.copy_fill_empty``                2      as above
+   ``u_config.done_gray_later``             2      ``fabric_clk``
+   ======================================== ====== ===============================
+
+11.2 ECO
+--------
+
+The RTL change and the added tests are one patch, applied to a copy after
+release 1.1's patch, and the patched copy's synthesis is the reference for the
+equivalence checks. The logic between the release's flops and the new ones is
+written as one module, which is synthesized alone with the release's
+libraries and a delay bound of 300 ps between its ports. The ECO script reads
+release 1.1's final database, finds the flops and nets that the logic joins
+by register name, checks the one gate of the discard term that it takes by
+instance name against the registers of its cone and the readers of its output,
+inserts the new flops and the logic, moves the readers of the changed
+signals, and stitches the 44 new flops into the scan chains. The fabric
+flops follow the done registers that they delay, and the others go in runs
+to the shortest chains, which leaves four chains of 2,481 flops and four of
+2,480. New cells are placed with every other cell locked. Repairs of setup
+and hold size and buffer only new cells, because the release's cells are held
+by dont_touch meanwhile. The changed nets are routed again, and the database
+is filled and finished by the flow's final steps.
+
+The sign-off configuration of release 1.1.1 includes the same locked limits
+and holds release 1.1's final layout as frozen: pins, pin order, outline and
+the placement of every cell.
+
+11.3 Targets of the change
+--------------------------
+
+Every target of Section 9 and of Section 10.4 holds on the release 1.1.1
+layout. In addition, the testbench's directed runs with the error beats of
+Section 2.3 match the reference model with the errored beats taken as zero,
+and a unit test of the completion crossing, with either count held one fabric
+edge late, sets DONE and ERROR of one completion in the same cycle.

@@ -845,7 +845,22 @@ diff -ruN base11/tb/dce_sync_skewed.sv fix/tb/dce_sync_skewed.sv
 diff -ruN base11/tb/dce_tb.sv fix/tb/dce_tb.sv
 --- base11/tb/dce_tb.sv
 +++ fix/tb/dce_tb.sv
-@@ -1075,6 +1075,74 @@
+@@ -819,10 +819,11 @@
+   endtask
+ 
+   // DONE (and ERROR when a read beat was answered with an error) must show
+-  // within 4 fabric cycles of the last beat; one cycle is allowed for the
+-  // read's own address phase.
++  // within 5 fabric cycles of the last beat, since the done count passes one
++  // more register than the error count; one cycle is allowed for the read's
++  // own address phase.
+   task automatic check_done(int j, bit expect_error);
+-    realtime     deadline = sink.last_end_time + 5 * fabric_period;
++    realtime     deadline = sink.last_end_time + 6 * fabric_period;
+     result_t     result;
+     bit          seen     = 1'b0;
+     logic [31:0] status;
+@@ -1075,6 +1076,74 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -920,7 +935,7 @@ diff -ruN base11/tb/dce_tb.sv fix/tb/dce_tb.sv
    // Test: sustained workload and power windows
    // --------------------------------------------------------------------------
  
-@@ -2222,6 +2290,7 @@
+@@ -2222,6 +2291,7 @@
    initial begin
      string   test        = "jobs";
      string   offset_case = "";
@@ -928,7 +943,7 @@ diff -ruN base11/tb/dce_tb.sv fix/tb/dce_tb.sv
      int      stalls      = 1;
  
      void'($value$plusargs("test=%s", test));
-@@ -2255,6 +2324,8 @@
+@@ -2255,6 +2325,8 @@
                          run_jobs();
                          if ($value$plusargs("offset_case=%s", offset_case))
                            run_offset_errors(offset_case);

@@ -42,6 +42,7 @@ of each run that decided something is in this folder under the run's number.
    21   5cc5ee2 make signoff       +29.8        0            +11.2     --         0     12,784
    22   20f87d2 rtl and function   --           --           --        --         --    --
    23   20f87d2 make signoff       +29.8        0            +11.2     --         0     12,784
+   24   59c4d24 ECO 1.1.1, GDS     +17.2        0            +12.2     --         0     --
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were

@@ -35,6 +35,18 @@ own check passed (`runs/10_latency_retimed.rst`). The commits after it add
 the formal checks of mutant 23, which `make signoff` does not run, and the
 records. The run-by-run history is in `runs/index.rst`.
 
+Release 1.1.1 mends two faults that only error responses show: a sample
+moved beside its halo copy's fill region, or any live sample of an empty
+fill, read halo words that were never written, and DONE and ERROR of one
+completion could reach EVENTS in different fabric cycles, or ERROR be lost
+at a core reset (DCE Specification, Section 11). It is a functional ECO on
+release 1.1's routed database: `make eco-errors-layout` applies
+`eco/error_responses.patch` after release 1.1's patch and runs
+`eco/error_responses.tcl`. **Release 1.1.1 is not signed off.** Its bench,
+crossing unit bench and ECO layout (setup +17.2 ps at SS, hold +12.2 ps at
+FF) are from run 24 (`runs/11_error_responses.rst`); its whole sign-off run
+was not run, and `signoff/pending` lists what is open.
+
 ## Targets and results
 
 The figures are from the release 1.1 layout, built in run 11 (commit
@@ -78,7 +90,10 @@ which the later whole runs matched. Run 22 is the working checkout at
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty. Each weakness below is described in its run
+`signoff/pending` lists three open items of release 1.1.1: its whole
+sign-off run, its equivalence check (INCONCLUSIVE after 1,800 s) and its
+power checks, whose workload traces still run release 1.0's testbench. The
+table above is of release 1.1. Each weakness below is described in its run
 record.
 
 - Sign-off's rtl check rests on random cycles for about 210 compare points
@@ -109,7 +124,7 @@ record.
 | `tb/` | testbench, macro and cell models |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow settings, floorplan, macro, pin, grid and scan scripts |
-| `eco/` | the change of release 1.1 and its fault |
+| `eco/` | the changes of releases 1.1 and 1.1.1 and their faults |
 | `checks/` | own checks of targets that sign-off does not measure |
 | `tools/` | make includes and scripts of the team's tools (`tools/README.rst`) |
 | `signoff/` | sign-off configurations, locked limits, open items |
@@ -123,12 +138,15 @@ tools listed in `tools/README.rst` must be installed.
 | Command | What it does |
 |---|---|
 | `.ci/run` | CI: installs its packages and runs `make ci` |
-| `make ci` | the test command: model, cases, sign-off's lock, design, bench, coverage and mutants, placement, equivalence, early and placed checks, floorplan and four-state checks |
+| `make ci` | the test command: model, cases, sign-off's lock, design, bench, coverage and mutants, release 1.1.1's bench and crossing bench, placement, equivalence, early and placed checks, floorplan and four-state checks |
 | `make bench` | the twelve testbench runs |
 | `make final` | release 1.0 to GDS |
 | `make eco-layout` | release 1.1 to GDS |
 | `make views` | hand-off views of release 1.0 (`make eco-views` for 1.1) |
-| `make signoff` | both releases from a clean checkout, with their sign-off runs and own checks |
+| `make signoff` | releases 1.0, 1.1 and 1.1.1 from a clean checkout, with their sign-off runs and own checks |
 | `make eco-checks` | release 1.1's own checks |
 | `make handoff-checks` | hand-off views against the layout at SS, TT and FF |
 | `make mutant-proof` | formal checks of mutant 23 (outside CI) |
+| `make eco-errors-layout` | release 1.1.1 to GDS |
+| `make eco-errors-function` | release 1.1.1's lock, design and bench checks |
+| `make eco-errors-crossing` | the completion-crossing unit bench of release 1.1.1 |

@@ -403,7 +403,7 @@ foreach bit {0 1} {
     lassign [$late getLocation] x y
     set flop [new_flop "u_config.done_gray_later\[$bit\]" DFF_P [pin_net $late CLK] $x $y]
     join_port done_gray_later_n $bit [pin_net $flop QN]
-    lappend fabric_new [list $late $flop]
+    lappend fabric_new [list $late $flop $bit]
 }
 set reported [register u_config.core_reset_reported]
 lassign [$reported getLocation] x y
@@ -484,8 +484,7 @@ for {set copy 0} {$copy < 2} {incr copy} {
     }
 }
 foreach item $fabric_new {
-    lassign $item late flop
-    regexp {\[(\d)\]} [$flop getName] - bit
+    lassign $item late flop bit
     [$flop findITerm D] connect [dict get $port_nets "done_gray_later_next\[$bit\]"]
 }
 [$reported_late findITerm D] connect [dict get $port_nets core_reset_reported_late_next]
@@ -551,7 +550,6 @@ $term connect [dict get $port_nets single]
 set chain_changes {}
 foreach item $fabric_new {
     lassign $item late flop
-    regexp {\[(\d)\]} [$flop getName] - bit
     set late_net [pin_net $late QN]
     set moved [move_readers $late_net [pin_net $flop QN] both]
     [$flop findITerm SI] connect $late_net

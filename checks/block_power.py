@@ -123,6 +123,8 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "block_power"))
     parser.add_argument("--traces", required=True,
                         help="folder of the workload traces, simulated there unless they are this layout's")
+    parser.add_argument("--bench", default="tb",
+                        help="folder of the testbench that the traces are simulated with (a patched copy for an ECO)")
     parser.add_argument("--reference", help="figures of release 1.0, written by this script")
     parser.add_argument("--reference-def", help="release 1.0 layout that the reference was measured on")
     parser.add_argument("--threads", type=int, default=4)
@@ -142,7 +144,8 @@ def main():
             reference = read_reference(arguments.reference, arguments.reference_def)
 
         stamp, simulated = workload_traces.workload_traces(arguments.def_file, arguments.traces,
-                                                           arguments.threads)
+                                                           arguments.threads,
+                                                           os.path.normpath(arguments.bench))
         layout = gate_sim.copy_layout(os.path.abspath(arguments.def_file), work)
         if workload_traces.digest(layout) != stamp["sha256"]:
             raise CheckError(f"{arguments.def_file} changed after it was traced")

@@ -9,6 +9,10 @@ ERRORS_CHECKS_BUILD   ?= build/eco_errors/checks
 ERRORS_CHECKS_LAYOUT   = $(ERRORS_CHECKS_RESULTS)/6_final.def
 ERRORS_CHECKS_TRACES   = $(ERRORS_CHECKS_BUILD)/traces
 
+# The workload runs on the patched testbench, whose deadline for DONE
+# allows the added done register (DCE Interface Specification, Section 3.2).
+ERRORS_CHECKS_BENCH   ?= build/eco_errors/source/tb
+
 .PHONY: eco-errors-checks eco-errors-traces eco-errors-layout-counts eco-errors-power-ratios \
         eco-errors-block-power eco-errors-macro-clock eco-errors-insertion-delay eco-errors-scan-flush \
         eco-errors-macro-pins eco-errors-figures
@@ -46,9 +50,9 @@ eco-errors-macro-pins:
 	python3 checks/macro_clock_pins.py $(BASE_CHECKS_LAYOUT) $(ERRORS_CHECKS_LAYOUT) \
 		--build $(ERRORS_CHECKS_BUILD)/macro_pins --threads $(CHECKS_THREADS)
 
-eco-errors-traces:
+eco-errors-traces: eco-errors-source
 	python3 checks/workload_traces.py $(ERRORS_CHECKS_LAYOUT) --build $(ERRORS_CHECKS_TRACES) \
-		--threads $(CHECKS_THREADS)
+		--bench $(ERRORS_CHECKS_BENCH) --threads $(CHECKS_THREADS)
 
 # The traces of release 1.1.1 and the figures of release 1.0, made once
 # before the sign-off run and the own checks of release 1.1.1 start. A
@@ -59,12 +63,12 @@ eco-errors-figures: eco-errors-layout
 
 eco-errors-block-power: eco-errors-traces $(BASE_CHECKS_FIGURES)
 	python3 checks/block_power.py $(ERRORS_CHECKS_LAYOUT) --traces $(ERRORS_CHECKS_TRACES) \
-		--build $(ERRORS_CHECKS_BUILD)/block_power --threads $(CHECKS_THREADS) \
+		--build $(ERRORS_CHECKS_BUILD)/block_power --bench $(ERRORS_CHECKS_BENCH) --threads $(CHECKS_THREADS) \
 		--reference $(BASE_CHECKS_FIGURES) --reference-def $(BASE_CHECKS_LAYOUT)
 
 eco-errors-macro-clock: eco-errors-traces
 	python3 checks/macro_clock.py $(ERRORS_CHECKS_LAYOUT) --traces $(ERRORS_CHECKS_TRACES) \
-		--threads $(CHECKS_THREADS)
+		--bench $(ERRORS_CHECKS_BENCH) --threads $(CHECKS_THREADS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -131,13 +131,16 @@ def main():
     parser.add_argument("def_file", help="placed, clock-tree or routed layout")
     parser.add_argument("--traces", required=True,
                         help="folder of the workload traces, simulated there unless they are this layout's")
+    parser.add_argument("--bench", default="tb",
+                        help="folder of the testbench that the traces are simulated with (a patched copy for an ECO)")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
     try:
         pins, reset_net = clock_pins(arguments.def_file)
         stamp, simulated = workload_traces.workload_traces(arguments.def_file, arguments.traces,
-                                                           arguments.threads)
+                                                           arguments.threads,
+                                                           os.path.normpath(arguments.bench))
         print(f"macro_clock: {arguments.def_file} at commit {stamp['commit']}, {len(pins)} macro clock pins, "
               f"traces {'simulated' if simulated else 'reused'} from {arguments.traces}")
         results = {window: count_edges(stamp["traces"][window], pins, reset_net) for window in WINDOWS}

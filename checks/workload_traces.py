@@ -35,7 +35,7 @@ def read_stamp(folder):
         return json.load(stamp)
 
 
-def check_stamp(stamp, def_file, folder):
+def check_stamp(stamp, def_file, folder, bench):
     """The traces must come from exactly this layout and lie in this folder.
 
     A copy of the build folder may hold the stamp without the traces, while
@@ -45,6 +45,8 @@ def check_stamp(stamp, def_file, folder):
         raise CheckError("no traces of the workload")
     if stamp.get("sha256") != digest(def_file):
         raise CheckError(f"the traces were made from {stamp.get('layout')}, not from {def_file}")
+    if stamp.get("bench", "tb") != bench:
+        raise CheckError(f"the traces were made with the testbench in {stamp.get('bench', 'tb')}, not in {bench}")
     for window in WINDOWS:
         trace = os.path.join(folder, os.path.basename(stamp["traces"][window]))
         if not os.path.isfile(trace):
@@ -57,11 +59,32 @@ def check_stamp(stamp, def_file, folder):
 # Simulation
 # ----------------------------------------------------------------------------
 
-def make_traces(def_file, folder, threads):
+def bench_sources(bench):
+    """The testbench files, taken from the folder BENCH in place of tb/."""
+    def moved(source):
+        return os.path.join(bench, source[len("tb/"):]) if source.startswith("tb/") else source
+    sources = [moved(source) for source in (*gate_sim.MACRO_FILES, *power_ratios.BENCH_SOURCES)]
+    # Macro models that check their clocks need the check's own file.
+    for model in sources:
+        path = os.path.join(gate_sim.ROOT, model)
+        if not os.path.isfile(path):
+            continue
+        with open(path) as text:
+            if "dce_tb_macro_clock_check" in text.read():
+                sources.insert(1, os.path.join(bench, "dce_tb_macro_clocks.sv"))
+                break
+    for source in sources:
+        if not os.path.isfile(os.path.join(gate_sim.ROOT, source)):
+            raise CheckError(f"no testbench file {source}")
+    return sources
+
+
+def make_traces(def_file, folder, threads, bench):
+    bench_files = bench_sources(bench)
     layout = gate_sim.copy_layout(def_file, folder)
     netlist = gate_sim.write_netlist(layout, folder)
     models = gate_sim.write_cell_models(netlist, folder)
-    sources = ["checks/power_trace.vlt", *gate_sim.MACRO_FILES, models, netlist, *power_ratios.BENCH_SOURCES]
+    sources = ["checks/power_trace.vlt", models, netlist, *bench_files]
     binary = gate_sim.verilate("power_trace", sources, folder, threads, trace=True)
 
     windows, pass_cycles = power_ratios.find_windows(binary, folder, timeout=1800)
@@ -71,10 +94,10 @@ def make_traces(def_file, folder, threads):
         traces = {window: job.result() for window, job in jobs.items()}
 
     return {"layout": def_file, "sha256": digest(layout), "commit": gate_sim.commit(),
-            "pass_cycles": pass_cycles, "windows": windows, "traces": traces}
+            "bench": bench, "pass_cycles": pass_cycles, "windows": windows, "traces": traces}
 
 
-def workload_traces(def_file, folder, threads):
+def workload_traces(def_file, folder, threads, bench="tb"):
     """Traces of the three windows, simulated unless the folder holds this layout's."""
     def_file = os.path.abspath(def_file)
     folder = os.path.abspath(folder)
@@ -87,14 +110,14 @@ def workload_traces(def_file, folder, threads):
     with open(os.path.join(folder, "lock"), "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         try:
-            return check_stamp(read_stamp(folder), def_file, folder), False
+            return check_stamp(read_stamp(folder), def_file, folder, bench), False
         except (CheckError, KeyError, ValueError):
             pass
 
         stale = os.path.join(folder, STAMP)
         if os.path.exists(stale):
             os.remove(stale)
-        stamp = make_traces(def_file, folder, threads)
+        stamp = make_traces(def_file, folder, threads, bench)
         with open(stale, "w") as record:
             json.dump(stamp, record, indent=2)
         return stamp, True
@@ -105,17 +128,20 @@ def main():
     parser.add_argument("def_file", help="placed, clock-tree or routed layout")
     parser.add_argument("--build", required=True, help="folder of the traces")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--bench", default="tb",
+                        help="folder of the testbench, relative to the repository (a patched copy for an ECO)")
     arguments = parser.parse_args()
 
     try:
-        stamp, simulated = workload_traces(arguments.def_file, arguments.build, arguments.threads)
+        stamp, simulated = workload_traces(arguments.def_file, arguments.build, arguments.threads,
+                                           os.path.normpath(arguments.bench))
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"FAIL workload_traces: {error}")
         return 1
 
     source = "simulated" if simulated else "reused"
-    print(f"workload_traces: {arguments.def_file} at commit {stamp['commit']}, traces {source}, "
-          f"pass_cycles {stamp['pass_cycles']}")
+    print(f"workload_traces: {arguments.def_file} at commit {stamp['commit']}, testbench in "
+          f"{stamp.get('bench', 'tb')}, traces {source}, pass_cycles {stamp['pass_cycles']}")
     for window in WINDOWS:
         start, end = stamp["windows"][window]
         print(f"workload_traces: {window:7s} window {start} to {end} ns")

@@ -827,6 +827,34 @@ proc worst_setup {} {
     return $worst
 }
 
+# The repair can set a few ends apart as out of its reach. On each path
+# that still misses the margin, every new cell then takes the fastest
+# threshold flavour of its own footprint, which moves no cell and no pin.
+proc fastest_flavour {margin} {
+    set swapped 0
+    foreach scene {func_slow shift_slow} {
+        foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 200 -endpoint_path_count 1] {
+            if {[$end slack] * 1e12 >= $margin} continue
+            foreach pin [[$end path] pins] {
+                set sta_inst [$pin instance]
+                if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+                set inst [sta::sta_to_db_inst $sta_inst]
+                if {$inst eq "NULL" || [dict exists $::release_cells [$inst getName]]} continue
+                set master [[$inst getMaster] getName]
+                # Cells of the clock tree and clock gates keep theirs.
+                if {[regexp {^(ICG|BUFx\d+f_)} $master]} continue
+                if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master - stem]} continue
+                set fast [[ord::get_db] findMaster ${stem}SL]
+                if {$fast eq "NULL"} continue
+                $inst swapMaster $fast
+                puts "Faster flavour on a late path: [$inst getName] $master to ${stem}SL"
+                incr swapped
+            }
+        }
+    }
+    return $swapped
+}
+
 set setup [worst_setup]
 puts "Worst setup with the change in: $setup ps"
 if {$setup < 0} {
@@ -835,6 +863,8 @@ if {$setup < 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 10 -skip_cell_moves -verbose
+    puts "Cells set to a faster flavour: [fastest_flavour 10]"
+    puts "Worst setup after the flavours: [worst_setup] ps"
     hold_release 0
     set repaired [changed_cells $cells_in]
     puts "Cells added or changed by setup repair: [llength $repaired]"

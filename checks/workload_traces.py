@@ -35,6 +35,18 @@ def read_stamp(folder):
         return json.load(stamp)
 
 
+TRACE_CONFIG = "checks/power_trace.vlt"
+
+
+def sources_digest(bench):
+    """One digest of the files that decide what a trace holds: the bench and the trace configuration."""
+    sha = hashlib.sha256()
+    for source in (TRACE_CONFIG, *bench_sources(bench)):
+        sha.update(source.encode())
+        sha.update(bytes.fromhex(digest(os.path.join(gate_sim.ROOT, source))))
+    return sha.hexdigest()
+
+
 def check_stamp(stamp, def_file, folder, bench):
     """The traces must come from exactly this layout and lie in this folder.
 
@@ -47,6 +59,8 @@ def check_stamp(stamp, def_file, folder, bench):
         raise CheckError(f"the traces were made from {stamp.get('layout')}, not from {def_file}")
     if stamp.get("bench", "tb") != bench:
         raise CheckError(f"the traces were made with the testbench in {stamp.get('bench', 'tb')}, not in {bench}")
+    if stamp.get("sources") != sources_digest(bench):
+        raise CheckError("the testbench or the trace configuration changed after the traces were made")
     for window in WINDOWS:
         trace = os.path.join(folder, os.path.basename(stamp["traces"][window]))
         if not os.path.isfile(trace):
@@ -84,7 +98,7 @@ def make_traces(def_file, folder, threads, bench):
     layout = gate_sim.copy_layout(def_file, folder)
     netlist = gate_sim.write_netlist(layout, folder)
     models = gate_sim.write_cell_models(netlist, folder)
-    sources = ["checks/power_trace.vlt", models, netlist, *bench_files]
+    sources = [TRACE_CONFIG, models, netlist, *bench_files]
     binary = gate_sim.verilate("power_trace", sources, folder, threads, trace=True)
 
     windows, pass_cycles = power_ratios.find_windows(binary, folder, timeout=1800)
@@ -94,7 +108,7 @@ def make_traces(def_file, folder, threads, bench):
         traces = {window: job.result() for window, job in jobs.items()}
 
     return {"layout": def_file, "sha256": digest(layout), "commit": gate_sim.commit(),
-            "bench": bench, "pass_cycles": pass_cycles, "windows": windows, "traces": traces}
+            "bench": bench, "sources": sources_digest(bench), "pass_cycles": pass_cycles, "windows": windows, "traces": traces}
 
 
 def workload_traces(def_file, folder, threads, bench="tb"):

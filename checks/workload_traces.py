@@ -35,7 +35,8 @@ def read_stamp(folder):
         return json.load(stamp)
 
 
-TRACE_CONFIG = "checks/power_trace.vlt"
+TRACE_CONFIG      = "checks/power_trace.vlt"
+MACRO_CLOCK_CHECK = "checks/power_trace_macro_clocks.sv"
 
 
 def sources_digest(bench):
@@ -78,14 +79,15 @@ def bench_sources(bench):
     def moved(source):
         return os.path.join(bench, source[len("tb/"):]) if source.startswith("tb/") else source
     sources = [moved(source) for source in (*gate_sim.MACRO_FILES, *power_ratios.BENCH_SOURCES)]
-    # Macro models that check their clocks need the check's own file.
+    # Macro models that check their clocks get the trace build's module for
+    # the check, which does not stop the run (power_trace_macro_clocks.sv).
     for model in sources:
         path = os.path.join(gate_sim.ROOT, model)
         if not os.path.isfile(path):
             continue
         with open(path) as text:
             if "dce_tb_macro_clock_check" in text.read():
-                sources.insert(1, os.path.join(bench, "dce_tb_macro_clocks.sv"))
+                sources.insert(1, MACRO_CLOCK_CHECK)
                 break
     for source in sources:
         if not os.path.isfile(os.path.join(gate_sim.ROOT, source)):

@@ -29,7 +29,7 @@ include checks/mutant_proof.mk
 .PHONY: all test ci model-test cases-check bench xcheck signoff-function \
         signoff-early signoff-placed floorplan-check layout-counts signoff release-signoff-run \
         release-checks eco-signoff-run eco-own-checks eco-function eco-errors-function \
-        eco-errors-signoff-run eco-errors-own-checks clean
+        eco-errors-signoff-run eco-errors-own-checks eco-errors-picture clean
 
 all: place
 
@@ -145,6 +145,18 @@ eco-errors-own-checks: eco-errors-views eco-errors-figures
 	$(MAKE) eco-errors-crossing || status=1; \
 	$(MAKE) eco-errors-eqcheck || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# The README's picture of release 1.1.1, with the flops that it added marked.
+# It writes the committed file, so a rebuilt layout shows as a change.
+ERRORS_MARKS := ^u_seq\.copy_fill_|^u_config\.(done_gray_later|core_reset_reported_late)
+
+eco-errors-picture: eco-errors-layout
+	$(PYTHON) flow/picture.py $(ERRORS_RESULTS)/6_final.def doc/images/dce_eco_errors.png \
+		--mark '$(ERRORS_MARKS)'
 
 # ----------------------------------------------------------------------------
 # Continuous integration

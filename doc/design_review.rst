@@ -402,3 +402,57 @@ the review could show. Its rows are numbered apart from Table 1.
        release 1.0), the ECO's reports of macro path setup and hold before
        and after, and the ECO's sign-off run (run 11); fault
        ``macro_gate_weak``
+
+3 Change 2: error responses
+===========================
+
+Release 1.1.1 mends two faults of releases 1.0 and 1.1 that only error
+responses show, as a functional ECO on release 1.1 (DCE Specification,
+Section 11). Table 3 gives them, each with the test that failed on the
+release 1.1 RTL and passes on the mended RTL. Its rows are numbered apart
+from Tables 1 and 2.
+
+.. list-table:: Table 3. Faults mended by the change and their coverage
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A live sample inside the 32 x 32 window but outside the region that
+       its halo copy's fill wrote is read from the halo, which holds words
+       of an earlier tile or job. An error on a box-offset beat leaves a
+       sample out of the box, an error on a sampler-offset beat moves four
+       samples beyond the fill, and an empty fill sets the origin to (0, 0)
+       and writes nothing, in normal and in quadrant mode. On the release
+       1.1 RTL the first case gave output pixel (7, 0) 0x16 for 0xB1 (run
+       24).
+     - High
+     - Each copy keeps its fill bounds and an empty flag beside its origin.
+       A live sample is read from the halo only when each of its neighbours
+       inside the image lies in that region, and is otherwise a single read
+       (DCE Specification, Section 2.3). Without error responses every live
+       sample passes the test, so reads and the 576-cycle pass are unchanged.
+     - ``test=errors`` with the ``fill_errors`` case (the three cases and
+       an empty quadrant, against the reference model with the errored beat
+       as zero); fault ``errors_fill_miss_ignored``
+   * - E2
+     - The done and error counts cross to the fabric domain as separately
+       synchronized bits and were decoded apart, so DONE could be set one
+       fabric cycle before ERROR, and a CORE_RESET between the two took the
+       error as seen and lost ERROR. Zero-delay simulation samples both
+       bits at once and never shows it.
+     - Medium
+     - The done count passes one more fabric register than the error count,
+       the error count is taken only in a cycle in which the done count
+       moves, and completions are also discarded in the cycle in which
+       CORE_RESET is still reported, so DONE and ERROR of one completion
+       are set in the same cycle and a core reset discards both or neither
+       (DCE Specification, Section 6.1; DCE Interface Specification,
+       Section 3.2). CORE_RESET keeps its priority of row B4.
+     - ``make eco-errors-crossing`` (unit bench of ``dce_config`` that
+       holds either count one fabric edge late: 354 cases, 55 of which
+       failed on release 1.1, run 24); ``test=core_reset``

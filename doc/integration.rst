@@ -83,15 +83,31 @@ share a tap with a macro gate and arrive up to 10.5 ps later than in release
    FF      131.5 / 141.0 / 154.6 131.9 / 138.6 / 172.5 79.6 / 86.1 / 89.4
    ======= ===================== ===================== =====================
 
+Release 1.1.1 adds 42 core flops behind two new clock gates and three
+fabric flops, and places only the new cells. Table 2b gives its insertion
+delay (``make eco-errors-checks``, run 27): no figure of Table 2a moves by
+more than 0.8 ps, and every macro pin stays within 15 ps of release 1.0 at
+SS (-4.9 to +10.3 ps) and at most 4.3 ps later at FF.
+
+.. table:: Table 2b. Clock insertion delay in ps of release 1.1.1, minimum / mean / maximum
+
+   ======= ===================== ===================== =====================
+   Corner  core_clk registers    core_clk macros       fabric_clk registers
+   ======= ===================== ===================== =====================
+   SS      231.3 / 243.8 / 274.6 227.1 / 237.2 / 305.2 137.0 / 145.4 / 148.0
+   TT      169.3 / 178.0 / 198.3 166.2 / 174.1 / 220.7 100.2 / 107.0 / 110.4
+   FF      131.5 / 141.1 / 154.7 131.9 / 138.6 / 172.6 79.7 / 86.3 / 89.9
+   ======= ===================== ===================== =====================
+
 3 Resets
 ========
 
-``core_rst_n`` resets the core domain and ``fabric_rst_n`` the fabric domain.
-Both are active low, may assert at any time without a clock, and are released
-inside the block through reset synchronizers. ``core_clk`` must run from the
-release of ``core_rst_n`` until STATUS.CORE_RESET returns to 0. No order is required between
-them. The outcome of each reset alone is defined in the DCE Interface
-Specification, Section 6.
+``core_rst_n`` resets the core domain and ``fabric_rst_n`` the fabric
+domain. Both are active low, may assert at any time without a clock, and are
+released inside the block through reset synchronizers. ``core_clk`` must run
+from the release of ``core_rst_n`` until STATUS.CORE_RESET returns to 0. No
+order is required between them. The outcome of each reset alone is defined
+in the DCE Interface Specification, Section 6.
 
 The NoC port and the stream receiver must be reset with ``core_rst_n``. An AXI
 interface has one reset for both sides, and the block drops its outstanding
@@ -131,12 +147,13 @@ The north edge carries the 180 AXI pins, most of them the 128 bits of
 5.1 AXI4 read port
 ------------------
 
-The block is a read-only AXI4 master with one ID. It issues INCR bursts of 1 to
-16 beats of 16 bytes that do not cross a 4 KB boundary. ``axi_rready``
+The block is a read-only AXI4 master with one ID. It issues INCR bursts of 1
+to 16 beats of 16 bytes that do not cross a 4 KB boundary. ``axi_rready``
 rises when the core takes its first job after a core reset and stays high
-until the next core reset, so it is high whenever a read is outstanding. The throughput figure of
-the DCE Specification, Section 4, assumes that the NoC returns the first beat
-of a burst within 64 cycles of the address and then one beat per cycle.
+until the next core reset, so it is high whenever a read is outstanding. The
+throughput figure of the DCE Specification, Section 4, assumes that the NoC
+returns the first beat of a burst within 64 cycles of the address and then
+one beat per cycle.
 
 The block leaves out the signals of Table 4. The NoC port ties them off as the
 table gives.
@@ -189,17 +206,18 @@ The fabric decoder drives ``ahb_hsel``.
 The supply pins are the block's M9 straps, VDD and VSS. The NPU top joins its
 grid to them.
 
-The block's static IR-drop limit is 3% per rail at SS, 18.9 mV at 0.63 V. The
-block is flat and one level, so this limit covers only the drop from its M9
-pins to its cells. The NPU top must budget its own drop from the bumps to these
-pins on top of it, and the two together must fit the chip's supply budget. The
-block draws 80.9 mW, about 128 mA, at full load in the sign-off power model
-(run 08, an estimate since the macro views are typical only). Most of it enters the halo array in the
-western half of the block. Table 5 gives the drop that the sign-off run
-measured on the routed block (run 08), with each macro's stated power added
-to its Liberty power. The worst VDD point lies at a clock gate among the halo
-macros and the worst VSS point at a partial-sum macro. The
-macro figures rest on typical-only views and are estimates.
+The block's static IR-drop limit is 3% per rail at SS, 18.9 mV at 0.63 V.
+The block is flat and one level, so this limit covers only the drop from its
+M9 pins to its cells. The NPU top must budget its own drop from the bumps to
+these pins on top of it, and the two together must fit the chip's supply
+budget. The block draws 80.9 mW, about 128 mA, at full load in the sign-off
+power model (run 08, an estimate since the macro views are typical only).
+Most of it enters the halo array in the western half of the block. Table 5
+gives the drop that the sign-off run measured on the routed block (run 08),
+with each macro's stated power added to its Liberty power. The worst VDD
+point lies at a clock gate among the halo macros and the worst VSS point at
+a partial-sum macro. The macro figures rest on typical-only views and are
+estimates.
 
 .. table:: Table 5. Static IR drop of the routed block at SS
 
@@ -209,6 +227,9 @@ macro figures rest on typical-only views and are estimates.
    VDD            1.79% (11.3 mV)
    VSS            1.67% (10.5 mV)
    ============== ================
+
+Release 1.1.1 draws 69.8 mW at full load in the same model, and its drop is
+1.77% (11.1 mV) on VDD and 1.67% (10.5 mV) on VSS (sign-off, run 27).
 
 7 Scan
 ======
@@ -231,6 +252,21 @@ latch that is not counted as a flop.
    Chain     Length (flops)   Polarity
    ========= ================ ================
    0 to 7    2,475 each       inverting
+   ========= ================ ================
+
+Release 1.1.1 stitches its 45 new flops into the chains: each fabric flop
+follows the register that it delays, and the core flops go in runs to the
+shortest chains. Table 6a gives the chains of release 1.1.1 as stitched
+(run 27). Chain 3 now begins with 105 fabric-domain flops. A chain of an
+even number of flops does not invert.
+
+.. table:: Table 6a. Scan chains of release 1.1.1
+
+   ========= ================ ================
+   Chain     Length (flops)   Polarity
+   ========= ================ ================
+   0 to 4    2,481 each       inverting
+   5 to 7    2,480 each       non-inverting
    ========= ================ ================
 
 8 Hand-off views
@@ -283,13 +319,14 @@ of them every port is timed as in the committed constraints, within 0.49 ps
 A top-level check wraps the block in registers at every AXI4, AXI4-Stream,
 AHB-Lite and interrupt port, clocked at the block's mean insertion and with
 the budgets of Table 1 outside. Timed through the Liberty views and through
-the routed netlist with its parasitics, every port's slack agrees within
-0.4 ps at SS and FF, setup and hold (``make handoff-top-check``, run 08
-layout). The same check at TT, added later, passes too: each interface's
-worst slack agrees within 0.3 ps, and every port within the check's 3.0 ps
-(run 20, commit d583e73). The views carry no derate, so the top applies its own 5% OCV to
-them. ``make handoff-lef-check`` compares the LEF abstract with the routed
-DEF: outline, every pin's side, layer and shape, and the M9 supply pins.
+the routed netlist with its parasitics, every port's slack agrees within 0.4
+ps at SS and FF, setup and hold (``make handoff-top-check``, run 08 layout).
+The same check at TT, added later, passes too: each interface's worst slack
+agrees within 0.3 ps, and every port within the check's 3.0 ps (run 20,
+commit d583e73). The views carry no derate, so the top applies its own 5%
+OCV to them. ``make handoff-lef-check`` compares the LEF abstract with the
+routed DEF: outline, every pin's side, layer and shape, and the M9 supply
+pins.
 
 8.1 Views of release 1.1
 ------------------------
@@ -313,9 +350,24 @@ bits but the clocks and ``scan_mode``, with 2.0 ns of 10 ns outside, and
 times it through the shift views and through the routed netlist with its
 parasitics. Every port agrees within 2.23 ps at SS, 2.16 ps at TT and 1.73
 ps at FF, setup and hold, the largest difference at ``scan_en`` (``make
-eco-handoff-shift-check``, run 11 layout; TT from run 20). The functional check on release
-1.1's views agrees within 1.08 ps, and the stand-alone constraints within
-0.49 ps (``make eco-handoff-checks``).
+eco-handoff-shift-check``, run 11 layout; TT from run 20). The functional
+check on release 1.1's views agrees within 1.08 ps, and the stand-alone
+constraints within 0.49 ps (``make eco-handoff-checks``).
+
+8.2 Views of release 1.1.1
+--------------------------
+
+``make eco-errors-views`` writes the same files for release 1.1.1 into
+``build/eco_errors/views``, from the ECO's routed database, in the sessions
+of Section 8.1. The ports and their budgets are release 1.0's, and the LEF
+abstract can replace release 1.0's at the top: the same outline, signal
+pins, supply straps and obstructions (``make
+eco-errors-handoff-lef-release-check``, run 27). Through the views every
+port's slack agrees with the routed netlist and its parasitics within 3.0 ps
+at SS, TT and FF, setup and hold: each interface's worst slack within 0.3 ps
+in functional mode, and every port within 2.47 ps in shift mode, the largest
+difference at ``scan_en``. The stand-alone constraints time every port as the
+committed ones within 0.47 ps (``make eco-errors-handoff-checks``, run 27).
 
 9 Hand-off figures
 ==================
@@ -353,4 +405,23 @@ estimate at SS.
    Standard-cell idle and partial shares        7.9% and 71.2%
    Macro power when idle                        1.3 mW (leakage)
    Standard cells and area as placed            69,812 cells, 12,784 um2
+   ============================================ ====================================
+
+Table 10 gives the figures of release 1.1.1 (run 27 layout, figures of the
+own checks and of sign-off run 27).
+
+.. table:: Table 10. Hand-off figures of release 1.1.1
+
+   ============================================ ====================================
+   Figure                                       Value
+   ============================================ ====================================
+   Core clock insertion delay per corner        Table 2b
+   Whole-block power at SS, full / partial      50.54 / 35.77 / 3.35 mW, macros
+   / idle                                       included
+   Whole-block idle power, share of full load   6.6% (limit 15%)
+   Standard-cell idle and partial shares        7.9% and 71.2%
+   Macro power when idle                        1.3 mW (leakage)
+   Static IR drop, VDD and VSS                  1.77% and 1.67%
+   Share of flops behind clock gates            99.6% (19,776 of 19,851)
+   Standard cells and area as placed            70,297 cells, 12,842 um2
    ============================================ ====================================

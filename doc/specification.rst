@@ -203,14 +203,15 @@ macros are single-port.
 2.5 Weights
 -----------
 
-The weight store holds the nine tap records of one pass, each ``COLUMNS`` x 8
-bytes, and the requantization parameters with tap 8. The parameters are read
-with each pass and used only in the last channel group. They are copied into
-registers of the requantizer at every shadow load of tap 8, so a refill of
-entry 8 never reaches final samples still waiting at issue. For each tap the shadow
-register loads from the store, and the first sample of the tap moves the
-shadow into the active register as it enters the multipliers. The sequencer
-issues the first sample of a tap only when the shadow holds that tap.
+The weight store holds the nine tap records of one pass, each ``COLUMNS`` x
+8 bytes, and the requantization parameters with tap 8. The parameters are
+read with each pass and used only in the last channel group. They are copied
+into registers of the requantizer at every shadow load of tap 8, so a refill
+of entry 8 never reaches final samples still waiting at issue. For each tap
+the shadow register loads from the store, and the first sample of the tap
+moves the shadow into the active register as it enters the multipliers. The
+sequencer issues the first sample of a tap only when the shadow holds that
+tap.
 
 Because each tap is used once per quadrant, the store holds the whole pass and
 is not refetched within it. Entry k is released after the fourth shadow load of
@@ -222,11 +223,12 @@ The refill margin is derived in Section 4.5.
 
 The fetch unit serves five request streams, listed in Table 3 in priority
 order on the AR channel. A request is issued only when its destination has
-space reserved for all its beats. A destination therefore cannot refuse a beat.
-``axi_rready`` comes from a register on the fetch unit's clock, which stops
-while no job is queued, so it rises when the core takes its first job after a
-core reset and stays high until the next core reset. Because each destination accepts one beat per
-cycle, the R channel needs no skid buffer beyond the destinations.
+space reserved for all its beats. A destination therefore cannot refuse a
+beat. ``axi_rready`` comes from a register on the fetch unit's clock, which
+stops while no job is queued, so it rises when the core takes its first job
+after a core reset and stays high until the next core reset. Because each
+destination accepts one beat per cycle, the R channel needs no skid buffer
+beyond the destinations.
 
 .. table:: Table 3. Request streams in AR priority order
 
@@ -449,15 +451,16 @@ cap.
 4.5 Weight store
 ----------------
 
-The store holds all nine taps, because each tap is used once per quadrant and
-a fetch per use would need a return within 16 slots. Entry k is released at
-about slot 432 + 16k - 9 of the pass, after the fourth shadow load of tap k,
-and is needed for the shadow load before slot 576 + 16k - 1. The refill thus
-has about 150 cycles. Its worst-case return is 1 + 64 + 64 + 16 + 2 = 147
-cycles, counting the bulk cap, the 16 offset beats that one 64-cycle latency
-holds in flight, and the two beats of the entry. The refill therefore meets its deadline even in the worst alignment,
-by about 3 cycles, and takes about 88 cycles in steady operation. A late entry
-only delays the first issue of its tap, because issue waits for the shadow.
+The store holds all nine taps, because each tap is used once per quadrant
+and a fetch per use would need a return within 16 slots. Entry k is released
+at about slot 432 + 16k - 9 of the pass, after the fourth shadow load of tap
+k, and is needed for the shadow load before slot 576 + 16k - 1. The refill
+thus has about 150 cycles. Its worst-case return is 1 + 64 + 64 + 16 + 2 =
+147 cycles, counting the bulk cap, the 16 offset beats that one 64-cycle
+latency holds in flight, and the two beats of the entry. The refill
+therefore meets its deadline even in the worst alignment, by about 3 cycles,
+and takes about 88 cycles in steady operation. A late entry only delays the
+first issue of its tap, because issue waits for the shadow.
 
 4.6 Stream FIFO
 ---------------
@@ -603,15 +606,16 @@ core samples them at least two core cycles after the request rises, which
 follows the load by at least one fabric cycle. Each Gray counter changes one
 bit per completion, and the bound of one core period keeps the skew between
 bits below the 4.0 ns fabric period. The done and error bits of one completion
-can still resolve one fabric cycle apart in their synchronizers. The done count
-therefore passes one more fabric register than the error count, and the error
-count is taken only in a cycle in which the done count moves, so DONE and
-ERROR of one completion are set in the same fabric cycle. Completions are
+can still resolve one fabric cycle apart in their synchronizers. The done
+count therefore passes one more fabric register than the error count, and the
+error count is taken only in a cycle in which the done count moves, so DONE
+and ERROR of one completion are set in the same fabric cycle. Completions are
 discarded while the core reset is seen in the fabric domain and for the cycle
 in which CORE_RESET is still reported after it, which covers the extra
-register, so a core reset discards both or neither. The core reset passes a reset synchronizer
-before ``dce_sync``. It reaches the fabric flops through two synchronous
-stages, and a pulse of 1 ns is held for at least two fabric cycles.
+register, so a core reset discards both or neither. The core reset passes a
+reset synchronizer before ``dce_sync``. It reaches the fabric flops through
+two synchronous stages, and a pulse of 1 ns is held for at least two fabric
+cycles.
 
 6.2 Resets
 ----------
@@ -724,11 +728,12 @@ activity.
 7.3 Power ratios
 ----------------
 
-The estimate gives C/S = 0.82 and a partial-load ratio of
-(7.04 + 2.89) / 12.82 = 77%, two points above the 75% limit. The same model
-with a four-weight sampler gives 79%. The separable sampler thus recovers only two
+The estimate gives C/S = 0.82 and a partial-load ratio of (7.04 + 2.89) /
+12.82 = 77%, two points above the 75% limit. The same model with a
+four-weight sampler gives 79%. The separable sampler thus recovers only two
 points. The margin lies inside the error of the estimate, and the first
-synthesized netlist decides. If it misses, S is reduced first, in this order:
+synthesized netlist decides. If it misses, S is reduced first, in this
+order:
 
 #. registers of the sequencer and the fetch unit that hold per-pass or
    per-tile values get clock gates with their load enables,
@@ -757,11 +762,11 @@ synchronizers run in idle.
 
 The block is synthesized from the frozen RTL (commit 67836a7). It was first
 laid out by the flow of commit ec5e935 (run 04, signed off by run 06), and
-then by the flow of commit 5e92659 with the scan order of Section 6.3 (run 08,
-signed off by run 08). The measured figures of this section come from the
-cell-budget script (``checks/cell_budget.py``) on the synthesized netlist and
-the DEFs of those layouts. It takes cell areas from the kit's Liberty for the netlist and from its
-LEF for the layout.
+then by the flow of commit 5e92659 with the scan order of Section 6.3 (run
+08, signed off by run 08). The measured figures of this section come from
+the cell-budget script (``checks/cell_budget.py``) on the synthesized
+netlist and the DEFs of those layouts. It takes cell areas from the kit's
+Liberty for the netlist and from its LEF for the layout.
 
 Table 11 gives the storage that sets most of the flop count, as estimated and
 as synthesized.
@@ -971,23 +976,23 @@ in channel chR. The requantizer lies around the partial-sum macros and the
 stream FIFO in the band east of them. The README picture of the run 08 layout
 shows this placement.
 
-The pins are placed by edge (DCE Integration Notes, Section 4). In the run 04
-and run 08 layouts the AXI pins lie on M5 along the north edge from x = 0.8 to 158.2 um.
-``core_clk`` sits at the middle of that edge (x = 115.8 um), with
-``core_rst_n`` 0.96 um east of it. The stream pins lie on M4 along the east
-edge from y = 83.5 to 120.2 um, and the west pins on M4 from y = 0.8 to
-149.4 um. The south edge has no pins.
+The pins are placed by edge (DCE Integration Notes, Section 4). In the run
+04 and run 08 layouts the AXI pins lie on M5 along the north edge from x =
+0.8 to 158.2 um. ``core_clk`` sits at the middle of that edge (x = 115.8
+um), with ``core_rst_n`` 0.96 um east of it. The stream pins lie on M4 along
+the east edge from y = 83.5 to 120.2 um, and the west pins on M4 from y =
+0.8 to 149.4 um. The south edge has no pins.
 
 8.3 Power grid and IR drop
 --------------------------
 
 Signals are routed on M2 to M7 from their M1 pins, and no signal wire lies
-above M7 (sign-off routing, runs 06 and 08). The grid has M1 and M2 rails and straps on
-M5, M6, M8 and M9, and the M9 straps are the block's supply pins. In the run 04
-and run 08 layouts they run north to south over the whole core, 10 for VDD and 11 for
-VSS.
-Table 15 gives the straps. Pitch is that of one VDD and VSS pair, and spacing
-lies between the two straps of a pair.
+above M7 (sign-off routing, runs 06 and 08). The grid has M1 and M2 rails
+and straps on M5, M6, M8 and M9, and the M9 straps are the block's supply
+pins. In the run 04 and run 08 layouts they run north to south over the
+whole core, 10 for VDD and 11 for VSS. Table 15 gives the straps. Pitch is
+that of one VDD and VSS pair, and spacing lies between the two straps of a
+pair.
 
 .. table:: Table 15. Power grid, runs 04 and 08
 
@@ -1256,6 +1261,7 @@ Table 20 lists the new registers.
    ``y0``, ``y1`` (two copies)                     the enable of the copy's origin
    ``u_seq.copy_fill_empty``                2      as above
    ``u_config.done_gray_later``             2      ``fabric_clk``
+   ``u_config.core_reset_reported_late``    1      ``fabric_clk``
    ======================================== ====== ===============================
 
 11.2 ECO
@@ -1265,18 +1271,22 @@ The RTL change and the added tests are one patch, applied to a copy after
 release 1.1's patch, and the patched copy's synthesis is the reference for the
 equivalence checks. The logic between the release's flops and the new ones is
 written as one module, which is synthesized alone with the release's
-libraries and a delay bound of 300 ps between its ports. The ECO script reads
-release 1.1's final database, finds the flops and nets that the logic joins
-by register name, checks the one gate of the discard term that it takes by
-instance name against the registers of its cone and the readers of its output,
-inserts the new flops and the logic, moves the readers of the changed
-signals, and stitches the 44 new flops into the scan chains. The fabric
-flops follow the done registers that they delay, and the others go in runs
-to the shortest chains, which leaves four chains of 2,481 flops and four of
-2,480. New cells are placed with every other cell locked. Repairs of setup
-and hold size and buffer only new cells, because the release's cells are held
-by dont_touch meanwhile. The changed nets are routed again, and the database
-is filled and finished by the flow's final steps.
+libraries and a delay bound of 300 ps between its ports. The paths from the
+fill origin to the fill bounds get 150 ps, because the origin is the end of
+a release path that reaches the module about 850 ps after the clock edge at
+SS. The ECO script reads release 1.1's final database, finds the flops and
+nets that the logic joins by register name, checks the one gate of the
+discard term that it takes by instance name against the registers of its
+cone and the readers of its output, inserts the new flops and the logic,
+moves the readers of the changed signals, and stitches the 45 new flops into
+the scan chains. The fabric flops follow the registers that they delay, and
+the others go in runs to the shortest chains, which leaves five chains of
+2,481 flops and three of 2,480. New cells are placed with every other cell
+locked. Repairs of setup and hold size and buffer only new cells, because
+the release's cells are held by dont_touch meanwhile. Should a path still
+miss the setup margin after the repair, the new cells on it take the fastest
+threshold flavour of their footprint. The changed nets are routed again, and
+the database is filled and finished by the flow's final steps.
 
 The sign-off configuration of release 1.1.1 includes the same locked limits
 and holds release 1.1's final layout as frozen: pins, pin order, outline and
@@ -1290,3 +1300,41 @@ layout. In addition, the testbench's directed runs with the error beats of
 Section 2.3 match the reference model with the errored beats taken as zero,
 and a unit test of the completion crossing, with either count held one fabric
 edge late, sets DONE and ERROR of one completion in the same cycle.
+
+11.4 Results
+------------
+
+Table 21 gives the targets on the release 1.1.1 layout beside release 1.1.
+Sign-off figures of release 1.1.1 are from its whole sign-off run (run 25)
+and its run with the release bars from a clean checkout (run 27), which gave
+the same figures; the others are from the own checks of run 27. Release
+1.1's are from runs 11 and 23 (DCE run records). Power is at SS from the
+gate-level workload with the macros' Liberty power, an estimate, because
+the macro views are typical only.
+
+.. table:: Table 21. Release 1.1 against release 1.1.1
+
+   ======================================== ================== ==================
+   Figure                                   Release 1.1        Release 1.1.1
+   ======================================== ================== ==================
+   Worst setup at SS, TT, FF                +29.8, +231.4,     +29.8, +230.1,
+                                            +286.9 ps          +286.8 ps
+   Worst hold at SS, FF                     +29.4, +11.2 ps    +29.4, +12.0 ps
+   Clock slew, core port skew               35.2, 25.3 ps      45.7, 25.3 ps
+   Latest macro clock pin at SS             304.8 ps           305.2 ps
+   Whole block, full / partial / idle       50.49 / 35.72 /    50.54 / 35.77 /
+                                            3.35 mW            3.35 mW
+   Whole-block idle / full (limit 15%)      6.6%               6.6%
+   Standard-cell idle, partial / full       7.9%, 71.2%        7.9%, 71.2%
+   Macro clock edges without an access      0                  0
+   Static IR drop on VDD                    1.77%              1.77%
+   Cell area, placed cells                  12,784 um2,        12,842 um2,
+                                            69,812             70,297
+   Scan chains                              8 x 2,475          5 x 2,481,
+                                                               3 x 2,480
+   Cells added by the ECO                   24 (12 removed)    485 (none removed)
+   ``pass_cycles``                          576                576
+   ======================================== ================== ==================
+
+The clock slew of 45.7 ps, of the 60 ps limit, is at a fill-bound flop
+behind one of the two added clock gates, each of which drives 21 flops.

@@ -3,9 +3,9 @@
    01_trial_synthesis.rst : first full-size synthesis and placement
    ===========================================================================
 
-==========================================
+===========================================
 Run 01: Trial Synthesis and First Placement
-==========================================
+===========================================
 
 1 What was run
 ==============

@@ -3,9 +3,9 @@
    03_signoff.rst : whole sign-off run on the routed GDS
    ===========================================================================
 
-=======================================
+========================================
 Run 03: Whole Sign-off on the Routed GDS
-=======================================
+========================================
 
 1 What was run
 ==============

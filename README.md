@@ -9,98 +9,108 @@ AXI4-Stream. An AHB-Lite slave on a 250 MHz fabric clock holds the
 configuration. The block is one flat ASAP7 macro at 1,066 MHz with ten SRAM
 macros (eight halo banks and two partial-sum register files).
 
-![Routed DCE, release 1.1](doc/images/dce_eco.png)
+![Routed DCE, release 1.1.1](doc/images/dce_eco_errors.png)
 
-Release 1.1 as routed, drawn by `flow/picture.py`: halo macros (dark) on the
-west, partial-sum macros near the east edge, the twelve macro clock gates as
-black squares, and flops coloured by unit.
+Release 1.1.1 as routed, drawn by `make eco-errors-picture`
+(`flow/picture.py` on its final DEF, with `--mark
+'^u_seq\.copy_fill_|^u_config\.(done_gray_later|core_reset_reported_late)'`):
+halo macros (dark) on the west, partial-sum macros near the east edge, flops
+coloured by unit, and the 45 flops that release 1.1.1 added as black squares
+(42 fill-region flops of `u_seq`, 3 fabric flops of `u_config`).
 
 ## Releases
 
 Release 1.0 is commit f6b8a8d, signed off by runs 09 and 10
 (`runs/06_release.rst`). Release 1.1 adds a clock gate on each of the
 twelve SRAM clock pins as a functional ECO on release 1.0's routed database
-(DCE Specification, Section 10). It is commit 122c4aa, signed off by run 18
-(`runs/07_sram_gating.rst`), and its outline, pins and LEF are release
-1.0's. Both layouts are rebuilt bit for bit from this checkout: `make final`
-gives release 1.0 (final DEF SHA-256 683043a8...), and `make eco-layout`
-applies `eco/sram_clock_gating.patch` to a copy and runs
-`eco/sram_clock_gates.tcl` on release 1.0's final database (6090a327...).
-
-The present state, commit 20f87d2, is signed off by run 23. One `make
-signoff SIGNOFF_FLAGS="--release -j 4"` from a clean checkout rebuilt both
-layouts bit for bit and gave SIGNOFF PASS for release 1.1 (31 checks,
-faults 11 of 11) and release 1.0 (30 checks, faults 15 of 15), with every
-own check passed (`runs/10_latency_retimed.rst`). The commits after it add
-the formal checks of mutant 23, which `make signoff` does not run, and the
-records. The run-by-run history is in `runs/index.rst`.
+(DCE Specification, Section 10). It was signed off at commit 122c4aa by run
+18 and again at commit 20f87d2 by run 23 (`runs/07_sram_gating.rst`,
+`runs/10_latency_retimed.rst`), and its outline, pins and LEF are release
+1.0's.
 
 Release 1.1.1 mends two faults that only error responses show: a sample
 moved beside its halo copy's fill region, or any live sample of an empty
 fill, read halo words that were never written, and DONE and ERROR of one
 completion could reach EVENTS in different fabric cycles, or ERROR be lost
 at a core reset (DCE Specification, Section 11). It is a functional ECO on
-release 1.1's routed database: `make eco-errors-layout` applies
-`eco/error_responses.patch` after release 1.1's patch and runs
-`eco/error_responses.tcl`. **Release 1.1.1 is not signed off.** Its bench,
-crossing unit bench and ECO layout (setup +17.2 ps at SS, hold +12.2 ps at
-FF) are from run 24 (`runs/11_error_responses.rst`); its whole sign-off run
-was not run, and `signoff/pending` lists what is open.
+release 1.1's routed database, with release 1.0's outline, pins and LEF.
+
+All three layouts are rebuilt bit for bit from this checkout: `make final`
+gives release 1.0 (final DEF SHA-256 683043a8...), `make eco-layout`
+applies `eco/sram_clock_gating.patch` to a copy and runs
+`eco/sram_clock_gates.tcl` on release 1.0's final database (6090a327...),
+and `make eco-errors-layout` applies `eco/error_responses.patch` after
+release 1.1's patch and runs `eco/error_responses.tcl` on release 1.1's
+final database (6154710c...).
+
+**Release 1.1.1 is not yet signed off.** In run 27 a clean clone rebuilt
+the three layouts bit for bit with `make final`, `make views` and `make
+eco-errors-synth eco-errors-views eco-errors-figures`, and `make -k -j 4
+eco-errors-signoff-run eco-errors-own-checks SIGNOFF_FLAGS="--release -j 4"`
+at commit bb95eff passed every own check and 29 sign-off checks, with
+SIGNOFF FAIL on faults alone: 10 of 12 caught. The two faults that hold the
+macro clock gates open stopped the power-trace simulation at the
+testbench's macro clock check before the own checks could judge the trace.
+Commit e9057c2 mends the trace build (`runs/12_release_1_1_1.rst`,
+Section 6). The run-by-run history is in `runs/index.rst`.
 
 ## Targets and results
 
-The figures are from the release 1.1 layout, built in run 11 (commit
-665b7c9) and rebuilt bit for bit in runs 12, 14, 18, 21 and 23 (commit
-20f87d2). Sign-off figures equal the record of run 11 (`runs/signoff.csv`),
-which the later whole runs matched. Run 22 is the working checkout at
-20f87d2.
+The figures are of the release 1.1.1 layout (commit 47394eb, final DEF
+6154710c...), built in run 25 in the working checkout and rebuilt bit for
+bit in runs 26 and 27 (commit bb95eff). Sign-off figures are the record of
+run 25 (`runs/signoff.csv`), which run 27's run with the release bars
+matched. Own-check figures are run 27's. The release 1.1 figures are in the
+DCE Specification, Section 11.4.
 
 | Target | Specification | Result | Status | Run |
 |---|---|---|---|---|
-| Setup | 1,066 MHz at SS, 5% OCV | +29.8 ps SS, +231.4 ps TT, +286.9 ps FF | met | 11, 23 |
-| Hold | SS and FF | +29.4 ps SS, +11.2 ps FF | met | 11, 23 |
-| Port skew | 46.9 ps | 25.3 ps | met | 11 |
-| Clock slew | 60 ps | 35.2 ps | met | 11 |
-| Insertion delay | 350 ps | 304.8 ps (macros, SS) | met | 11, 23 |
-| Macro clock pins | 15 ps of 1.0 at SS, 5 ps later at FF | -4.9 to +10.0 ps, -3.4 to +4.3 ps | met | 11, 23 |
-| Whole-block idle power | 15% of full load | 6.6% (3.35 of 50.49 mW) | met | 11, 23 |
-| Full-load power | not above 1.0 | 50.49 against 61.63 mW | met | 11, 23 |
-| Macro clock edges | only with an access or a core reset | none without | met | 11, 23 |
-| Standard-cell idle, partial power | 15%, 75% | 7.9%, 71.2% | met | 11, 23 |
-| SLVT share | 32% | 5.4% | met | 11 |
-| Gated flops | 90% | 99.6% | met | 11 |
-| Scan | 8 chains, every flop | 8 x 2,475, no mismatch | met | 11, 23 |
-| Frozen layout | pins, outline, placement of 1.0 | 24 cells added, 0 moved | met | 11 |
-| Die area | 36,500 um2 | 36,413 um2 | met | 11 |
-| IR drop | 3% | 1.77% | met | 11, 23 |
-| Sign-off power | reported | 69.7 mW (release 1.0: 80.9 mW) | reported | 11, 23 |
-| Throughput | 576 cycles a pass | 576 | met | 23 |
-| Throughput at 72 cycles of NoC latency | reported | 576 | reported | 23 |
-| Bit-exact outputs | reference model | 12 of 12 runs, RTL and netlists | met | 23 |
-| Equivalence | netlists equal to RTL | EQUIVALENT | met | 23 |
-| RTL against netlist | register by register | passes on both; 209 and 217 points on random cycles | met; stopped in runs 11, 14 | 22, 23 |
-| Four-state check | no unknown control output | PASS | met | 23 |
-| DRC and LVS | stock block's classes | no judged violation in 77 of 384 windows; LVS 7 of 7 | met | 11, 23 |
-| Coverage | 90% | 99.7% lines, 99.3% branches | met | 23 |
-| Mutants | 85% and 70% | 29 of 30, 20 of 20; survivor 23 | met | 23 |
-| Hand-off views | agree with the layout | within 3.0 ps at SS, TT, FF | met | 23 |
-| Sign-off faults | each caught | 11 of 11 (1.1), 15 of 15 (1.0) | met | 23 |
-| Whole sign-off | SIGNOFF PASS, both releases | PASS, PASS | met | 23 |
-| Size | about 48,000 cells | 69,812 placed cells | above the plan | 11 |
+| Setup | 1,066 MHz at SS, 5% OCV | +29.8 ps SS, +230.1 ps TT, +286.8 ps FF | met | 25, 27 |
+| Hold | SS and FF | +29.4 ps SS, +12.0 ps FF | met | 25, 27 |
+| Port skew | 46.9 ps | 25.3 ps | met | 25, 27 |
+| Clock slew | 60 ps | 45.7 ps | met | 25, 27 |
+| Insertion delay | 350 ps | 305.2 ps (macros, SS) | met | 27 |
+| Macro clock pins | 15 ps of 1.0 at SS, 5 ps later at FF | -4.9 to +10.3 ps, -3.4 to +4.3 ps | met | 27 |
+| Whole-block idle power | 15% of full load | 6.6% (3.35 of 50.54 mW) | met | 27 |
+| Full-load power | not above 1.0 | 50.54 against 61.63 mW | met | 27 |
+| Macro clock edges | only with an access or a core reset | none without | met | 27 |
+| Standard-cell idle, partial power | 15%, 75% | 7.9%, 71.2% | met | 27 |
+| SLVT share | 32% | 5.4% of 70,297 cells | met | 27 |
+| Gated flops | 90% | 99.6% (19,776 of 19,851) | met | 27 |
+| Scan | 8 chains, every flop | 5 x 2,481 and 3 x 2,480, no mismatch | met | 27 |
+| Frozen layout | pins, outline, placement of 1.1 | 485 cells added, 0 removed, resized or moved | met | 25, 27 |
+| Die area | 36,500 um2 | 36,413 um2 | met | 25 |
+| IR drop | 3% | 1.77% | met | 25, 27 |
+| Sign-off power | reported | 69.8 mW (release 1.1: 69.7 mW) | reported | 25, 27 |
+| Throughput | 576 cycles a pass | 576 | met | 25, 27 |
+| Throughput at 72 cycles of NoC latency | reported | 576 | reported | 25, 27 |
+| Error responses | outputs of the reference model with the errored beat as zero | directed runs of Cases A to C pass; 16 of 16 bench items | met | 27 |
+| DONE and ERROR of one completion | same fabric cycle | crossing unit bench, 354 cases | met | 27 |
+| Equivalence | netlists equal to RTL | EQUIVALENT; sign-off equiv 6 of 6 | met | 27 |
+| RTL against netlist | register by register | passes, all of `u_mac` on random cycles | met | 27 |
+| Four-state check | no unknown control output | PASS | met | 27 |
+| DRC and LVS | stock block's classes | no judged violation in 77 of 384 windows; LVS 7 of 7 | met | 25, 27 |
+| Coverage | 90% | 99.7% lines, 99.3% branches | met | 25, 27 |
+| Mutants | 85% and 70% | 29 of 30, 20 of 20; survivor 23 | met | 25, 27 |
+| Hand-off views | agree with the layout | within 3.0 ps at SS, TT, FF (largest 2.47 ps) | met | 27 |
+| Sign-off faults | each caught | 10 of 12; the trace build of the two misses mended in e9057c2 | not met | 27 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on faults alone, 29 checks passed | not met | 27 |
+| Size | about 48,000 cells | 70,297 placed cells | above the plan | 27 |
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists three open items of release 1.1.1: its whole
-sign-off run, its equivalence check (INCONCLUSIVE after 1,800 s) and its
-power checks, whose workload traces still run release 1.0's testbench. The
-table above is of release 1.1. Each weakness below is described in its run
+`signoff/pending` is empty. Each weakness below is described in its run
 record.
 
-- Sign-off's rtl check rests on random cycles for about 210 compare points
-  and stops when nothing behind `[[retimed]]` moves. It stopped in runs 11
-  and 14 and has passed in every run since (`runs/index.rst`, Table 3);
-  with the list of recoded bits 8 or 9 of about 40 bits move, as before.
-  `make eqcheck` and `make eco-eqcheck` prove the netlists in full.
+- Sign-off's rtl check rests on random cycles for about 230 compare points.
+  Release 1.1.1's configuration leaves all of `u_mac` to them, because with
+  only the 110 recoded MAC bits listed the check compared the product and
+  total bits that they feed and found 37 different in run 25, every
+  difference coming through the recoded bits. In run 27, 3 of the 40 upper
+  partial-sum bits behind the list moved. Releases 1.0 and 1.1 keep the
+  list of 110 bits; in run 25 none of the 41 bits behind release 1.1's list
+  changed. `make eqcheck`, `make eco-eqcheck` and `make eco-errors-eqcheck`
+  prove the netlists in full (`runs/index.rst`, Table 3).
 - Mutant 23 survives. The reset case is proved closed, and the proof of
   the functional case rests on three unproved assumptions (design review
   row D8, `make mutant-proof`).
@@ -109,7 +119,10 @@ record.
   passed only by `scan_en` counts as a failure.
 - The partial-sum model's write-back check is judged at the next write.
 - The testbench's gating checks judge RTL runs only.
-- 69,812 placed cells against about 48,000 planned.
+- The ECO script's last step, which gives the new cells on a path within
+  the setup margin their fastest threshold flavour, did not run in the
+  final build, since setup met without it.
+- 70,297 placed cells against about 48,000 planned.
 - `make final` reruns release 1.0's phony finishing targets (same result,
   some minutes).
 
@@ -148,5 +161,8 @@ tools listed in `tools/README.rst` must be installed.
 | `make handoff-checks` | hand-off views against the layout at SS, TT and FF |
 | `make mutant-proof` | formal checks of mutant 23 (outside CI) |
 | `make eco-errors-layout` | release 1.1.1 to GDS |
+| `make eco-errors-views` | hand-off views of release 1.1.1 |
+| `make eco-errors-picture` | the picture above, from release 1.1.1's final DEF |
+| `make eco-errors-own-checks` | release 1.1.1's own checks: hand-off, layout counts, power, scan, macro clocks, four-state, crossing and equivalence |
 | `make eco-errors-function` | release 1.1.1's lock, design and bench checks |
 | `make eco-errors-crossing` | the completion-crossing unit bench of release 1.1.1 |

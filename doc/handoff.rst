@@ -26,8 +26,8 @@ the run 08 layout and figures of release 1.1 from the run 11 layout, which
 later runs rebuilt bit for bit; release 1.0 and 1.1 were last signed off
 with the release bars by run 23. Figures of release 1.1.1 come from the
 layout of commit 47394eb, built in run 25 and rebuilt bit for bit from a
-clean checkout in run 27, which passed every own check and every sign-off
-check with the release bars but the fault check. Each figure names the
+clean checkout in runs 27 and 28. Run 28 signed it off with the release bars
+and passed every own check of the three releases. Each figure names the
 script or sign-off run that gave it. The DCE Integration Notes hold the
 detail behind each figure.
 
@@ -46,11 +46,11 @@ detail behind each figure.
    ``dce_shift_handoff_CORNER.sdc``   shift budgets resolved to numbers
    ================================== =============================================
 
-Through the views of release 1.1.1 every port's slack agrees with the
-routed netlist and its parasitics within 3.0 ps at SS, TT and FF, setup and
-hold: each interface's worst slack within 0.3 ps in functional mode, and
-every port within 2.47 ps in shift mode, the largest difference at
-``scan_en`` (``make eco-errors-handoff-checks``, run 27). The stand-alone
+Through the views of release 1.1.1 every port's slack agrees with the routed
+netlist and its parasitics within 3.0 ps at SS, TT and FF, setup and hold:
+each interface's worst slack within 0.3 ps in functional mode, and every
+port within 2.47 ps in shift mode, the largest difference at ``scan_en``
+(``make eco-errors-handoff-checks``, runs 27 and 28). The stand-alone
 constraints time every port as the committed ones within 0.47 ps. The views
 carry no derate, so the top must apply its 5% OCV to them.
 
@@ -109,11 +109,11 @@ the specification states, gives 69.8 mW at full load for release 1.1.1,
 =================
 
 Static IR drop inside the block is 1.77% (11.1 mV) on VDD and 1.67% (10.5
-mV) on VSS at SS for release 1.1.1, of the 3% limit (sign-off, run 27), and
-1.79% and 1.67% for release 1.0 (run 08). The NPU top's own drop from the
-bumps to the M9 pins adds to it. The supply pins are 10 VDD and 11 VSS
-straps on M9. Signal pins are on the north edge (182 on M5, ``core_clk`` at
-its middle), the east edge (39 on M4) and the west edge (103 on M4). The
+mV) on VSS at SS for release 1.1.1, of the 3% limit (sign-off, runs 27 and
+28), and 1.79% and 1.67% for release 1.0 (run 08). The NPU top's own drop
+from the bumps to the M9 pins adds to it. The supply pins are 10 VDD and 11
+VSS straps on M9. Signal pins are on the north edge (182 on M5, ``core_clk``
+at its middle), the east edge (39 on M4) and the west edge (103 on M4). The
 south edge has none, and signals inside the block use M1 to M7. Releases 1.1
 and 1.1.1 change none of them.
 
@@ -126,7 +126,7 @@ numbers per corner. Hold inside the block is +12.0 ps at FF with the 8 ps
 uncertainty included in release 1.1.1 (+11.2 ps in 1.1, +12.0 ps in 1.0),
 which covers the 4 to 6 ps that flat timing at the top can cost. Setup
 inside the block is +29.8 ps at SS (+29.8 ps in 1.1, +31.8 ps in 1.0). All
-are sign-off's (runs 09, 11, 25 and 27).
+are sign-off's (runs 09, 11, 25 and 28).
 
 6 What changed in release 1.1
 =============================

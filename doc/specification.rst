@@ -1306,11 +1306,12 @@ edge late, sets DONE and ERROR of one completion in the same cycle.
 
 Table 21 gives the targets on the release 1.1.1 layout beside release 1.1.
 Sign-off figures of release 1.1.1 are from its whole sign-off run (run 25)
-and its run with the release bars from a clean checkout (run 27), which gave
-the same figures; the others are from the own checks of run 27. Release
-1.1's are from runs 11 and 23 (DCE run records). Power is at SS from the
-gate-level workload with the macros' Liberty power, an estimate, because
-the macro views are typical only.
+and its runs with the release bars from a clean checkout (runs 27 and 28,
+the second of which signed it off), which gave the same figures; the others
+are from the own checks of runs 27 and 28. Release 1.1's are from runs 11
+and 23 (DCE run records). Power is at SS from the gate-level workload with
+the macros' Liberty power, an estimate, because the macro views are typical
+only.
 
 .. table:: Table 21. Release 1.1 against release 1.1.1
 

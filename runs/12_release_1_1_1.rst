@@ -4,7 +4,7 @@
    ===========================================================================
 
 =================================================
-Runs 25 to 27: release 1.1.1, mends and sign-off
+Runs 25 to 28: release 1.1.1, mends and sign-off
 =================================================
 
 1 What was run
@@ -34,7 +34,8 @@ eco-errors-own-checks SIGNOFF_FLAGS="--release -j 4" CHECKS_THREADS=3``.
 A second clean clone of 27dbdad ran ``.ci/run`` with an empty environment
 and no HOME (exit 0, 14 minutes). Releases 1.0 and 1.1 were not signed off
 again in these runs: their layouts were rebuilt bit for bit, and their last
-sign-off is run 23.
+sign-off is run 23. Run 28 (Section 8), a clean clone of e9057c2, signed off
+release 1.1.1.
 
 2 Faults found and mended
 =========================
@@ -254,3 +255,48 @@ Table 3 gives ``make eco-errors-own-checks`` of run 27 at bb95eff.
    Equivalence, final database      EQUIVALENT (eqcheck, replace mode, hints of the
                                     patched synthesis)
    ================================ ==================================================
+
+8 Run 28
+========
+
+Run 28 is a clean clone of commit e9057c2. ``make final`` and ``make
+views`` rebuilt release 1.0, and ``make -k -j 3 eco-errors-synth
+eco-errors-views eco-errors-figures`` then ``make -k eco-views eco-figures``
+rebuilt releases 1.1 and 1.1.1 (final DEF SHA-256 683043a8..., 6090a327...
+and 6154710c..., as before) and simulated every trace again with the new
+trace build. A first try that made both releases' views and figures in one
+parallel make ran release 1.1's report step twice at once, which failed on
+a moved log; its release 1.1 and 1.1.1 folders were removed and built again
+in the order above. ``make -k -j 4 eco-errors-signoff-run
+eco-errors-own-checks SIGNOFF_FLAGS="--release -j 4" CHECKS_THREADS=3`` and,
+beside it, ``make -k eco-own-checks release-checks CHECKS_THREADS=3`` for
+releases 1.1 and 1.0 then ran. The sign-off run, with the release bars::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  equiv        6 of 6 items passed, 898 s
+    PASS  gatesim      24 of 24 items passed, 2377 s
+    PASS  drc          3 of 3 items passed, 2601 s
+    PASS  mutants      2 of 2 items passed, 2744 s
+    PASS  rtl          7 of 7 items passed, 3026 s
+            note: behind [[retimed]], and never changed in the random cycles:
+            u_psum.g_column[0].sum[14], ... and 32 more
+    PASS  faults       12 of 12 items passed, 2102 s
+            errors_macro_gates_open_edges: the command exited with 2 and printed
+            'FAIL macro_clock idle edges without access'
+            errors_macro_gates_open_power: the command exited with 2 and printed
+            'FAIL block_power idle/full'
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dce_eco_errors: 30 passed; not applicable: lock, antenna,
+    rebuilt, levels
+
+The rtl check's random runs found 0 differences in 64 runs of 20,000 cycles,
+and 3 of the 40 partial-sum bits behind the list moved, as in run 27. Every
+figure equals run 25's record. Both steps took 87 minutes and ended with
+exit 0. Every own check of release 1.1.1 passed with the figures of Table 3,
+and the eqcheck of its final database gave EQUIVALENT. The own checks of
+releases 1.1 and 1.0 beside it passed too (exit 0), eqcheck of each giving
+EQUIVALENT. Releases 1.0 and 1.1 were not signed off again, and their last
+sign-off runs are run 23's. A clean clone of commit 01a3e03, which adds to
+e9057c2 only the picture's make target and documents, ran ``.ci/run`` with
+no HOME (exit 0, 13 minutes).

@@ -46,6 +46,7 @@ of each run that decided something is in this folder under the run's number.
    25   47394eb ECO 1.1.1 sign-off +29.8        0            +12.0     --         0     12,842
    26   0b230e2 ECO 1.1.1, GDS     --           --           --        --         0     --
    27   bb95eff release sign-off   +29.8        0            +12.0     --         0     12,842
+   28   e9057c2 release sign-off   +29.8        0            +12.0     --         0     12,842
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -138,18 +139,21 @@ Run 24 built release 1.1.1, the error-response ECO on release 1.1's final
 database, in the working checkout at commit 59c4d24, with the bench and the
 crossing unit bench of its patch. Record: ``11_error_responses.rst``.
 
-Runs 25 to 27 are release 1.1.1. Run 25 is the working checkout from c452644
-to 27dbdad: it mended the ECO script and the power checks, rebuilt the ECO
-layout at 47394eb and ran its whole sign-off run with ``--record``, which
-failed on the rtl check alone. Run 26 is a clean clone of 0b230e2 that
-rebuilt the three layouts bit for bit; its sign-off step was stopped,
-unfinished, by a machine replacement. Run 27 is a clean clone of 27dbdad,
-brought to bb95eff, which rebuilt the three layouts bit for bit and ran
-release 1.1.1's sign-off run with the release bars and its own checks: every
-own check passed, and the sign-off run failed on two faults only, which
-commit e9057c2 mends. Its row gives the figures of release 1.1.1. The ECO
-routes only the nets that it changed, so it has no global route overflow of
-its own. Record: ``12_release_1_1_1.rst``.
+Runs 25 to 28 are release 1.1.1. Run 25 is the working checkout from
+c452644 to 27dbdad: it mended the ECO script and the power checks, rebuilt
+the ECO layout at 47394eb and ran its whole sign-off run with
+``--record``, which failed on the rtl check alone. Run 26 is a clean clone
+of 0b230e2 that rebuilt the three layouts bit for bit; its sign-off step
+was stopped, unfinished, by a machine replacement. Run 27 is a clean clone
+of 27dbdad, brought to bb95eff, which rebuilt the three layouts bit for bit
+and ran release 1.1.1's sign-off run with the release bars and its own
+checks: every own check passed, and the sign-off run failed on two faults
+only, whose trace build commit e9057c2 mends. Run 28 is a clean clone of
+e9057c2 that rebuilt the three layouts bit for bit and gave SIGNOFF PASS
+for release 1.1.1 with the release bars (30 checks, faults 12 of 12), with
+every own check of releases 1.0, 1.1 and 1.1.1 passed. Its row gives the
+figures of release 1.1.1. The ECO routes only the nets that it changed, so
+it has no global route overflow of its own. Record: ``12_release_1_1_1.rst``.
 
 Sign-off history
 ================
@@ -184,6 +188,7 @@ within their bar.
    23  20f87d2 dce_eco        release PASS, 31 checks    11 of 11 23 of 23
    25  47394eb dce_eco_errors record  FAIL (rtl)         --       written
    27  bb95eff dce_eco_errors release FAIL (faults)      10 of 12 23 of 23
+   28  e9057c2 dce_eco_errors release PASS, 30 checks    12 of 12 23 of 23
    === ======= ============== ======= ================== ======== ========
 
 Sign-off's rtl check compares the final netlist with the RTL register by
@@ -228,6 +233,7 @@ Table 3 gives each run's verdict and how many of those bits moved.
    25  47394eb dce_eco        110 bits pass    41 unchanged          1,272
    27  27dbdad dce_eco_errors u_mac.*  pass    3 of 40               811
    27  bb95eff dce_eco_errors u_mac.*  pass    3 of 40               3,268
+   28  e9057c2 dce_eco_errors u_mac.*  pass    3 of 40               3,026
    === ======= ============== ======== ======= ===================== ========
 
 Runs 09 and 10 of release 1.0 passed the check with the list of ``u_mac.*``
@@ -243,5 +249,5 @@ recoded bits, while the team's equivalence check proved the filled database
 equal to the patched RTL. Release 1.1's check in the same checkout passed,
 and its note listed the 41 bits behind the list as never changed in the
 random cycles. With all of ``u_mac`` listed, release 1.1.1's check passed
-twice in run 27, and 3 of the 40 upper partial-sum bits behind the list
-moved.
+twice in run 27 and once in run 28, and each time 3 of the 40 upper
+partial-sum bits behind the list moved.

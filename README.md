@@ -43,59 +43,61 @@ and `make eco-errors-layout` applies `eco/error_responses.patch` after
 release 1.1's patch and runs `eco/error_responses.tcl` on release 1.1's
 final database (6154710c...).
 
-**Release 1.1.1 is not yet signed off.** In run 27 a clean clone rebuilt
-the three layouts bit for bit with `make final`, `make views` and `make
-eco-errors-synth eco-errors-views eco-errors-figures`, and `make -k -j 4
+**Release 1.1.1 is signed off at commit e9057c2 by run 28.** In a clean
+clone, `make final`, `make views` and `make eco-errors-synth eco-errors-views
+eco-errors-figures` rebuilt the three layouts bit for bit, and `make -k -j 4
 eco-errors-signoff-run eco-errors-own-checks SIGNOFF_FLAGS="--release -j 4"`
-at commit bb95eff passed every own check and 29 sign-off checks, with
-SIGNOFF FAIL on faults alone: 10 of 12 caught. The two faults that hold the
-macro clock gates open stopped the power-trace simulation at the
-testbench's macro clock check before the own checks could judge the trace.
-Commit e9057c2 mends the trace build (`runs/12_release_1_1_1.rst`,
-Section 6). The run-by-run history is in `runs/index.rst`.
+gave SIGNOFF PASS with the release bars (30 checks passed, faults
+12 of 12), with every own check passed; the own checks of releases 1.0 and
+1.1 (`make eco-own-checks release-checks`) passed beside it. Run 27, at
+bb95eff, had failed on two faults alone, whose trace build e9057c2 mends
+(`runs/12_release_1_1_1.rst`). The commits after e9057c2 add the picture's
+make target and the documents. The run-by-run history is in
+`runs/index.rst`.
 
 ## Targets and results
 
 The figures are of the release 1.1.1 layout (commit 47394eb, final DEF
 6154710c...), built in run 25 in the working checkout and rebuilt bit for
-bit in runs 26 and 27 (commit bb95eff). Sign-off figures are the record of
-run 25 (`runs/signoff.csv`), which run 27's run with the release bars
-matched. Own-check figures are run 27's. The release 1.1 figures are in the
-DCE Specification, Section 11.4.
+bit in runs 26, 27 (commit bb95eff) and 28 (commit e9057c2). Sign-off
+figures are the record of run 25 (`runs/signoff.csv`), which the runs with
+the release bars, 27 and 28, matched. Own-check figures are those of runs 27
+and 28, which agree. The release 1.1 figures are in the DCE Specification,
+Section 11.4.
 
 | Target | Specification | Result | Status | Run |
 |---|---|---|---|---|
-| Setup | 1,066 MHz at SS, 5% OCV | +29.8 ps SS, +230.1 ps TT, +286.8 ps FF | met | 25, 27 |
-| Hold | SS and FF | +29.4 ps SS, +12.0 ps FF | met | 25, 27 |
-| Port skew | 46.9 ps | 25.3 ps | met | 25, 27 |
-| Clock slew | 60 ps | 45.7 ps | met | 25, 27 |
-| Insertion delay | 350 ps | 305.2 ps (macros, SS) | met | 27 |
-| Macro clock pins | 15 ps of 1.0 at SS, 5 ps later at FF | -4.9 to +10.3 ps, -3.4 to +4.3 ps | met | 27 |
-| Whole-block idle power | 15% of full load | 6.6% (3.35 of 50.54 mW) | met | 27 |
-| Full-load power | not above 1.0 | 50.54 against 61.63 mW | met | 27 |
-| Macro clock edges | only with an access or a core reset | none without | met | 27 |
-| Standard-cell idle, partial power | 15%, 75% | 7.9%, 71.2% | met | 27 |
-| SLVT share | 32% | 5.4% of 70,297 cells | met | 27 |
-| Gated flops | 90% | 99.6% (19,776 of 19,851) | met | 27 |
-| Scan | 8 chains, every flop | 5 x 2,481 and 3 x 2,480, no mismatch | met | 27 |
-| Frozen layout | pins, outline, placement of 1.1 | 485 cells added, 0 removed, resized or moved | met | 25, 27 |
+| Setup | 1,066 MHz at SS, 5% OCV | +29.8 ps SS, +230.1 ps TT, +286.8 ps FF | met | 25, 27, 28 |
+| Hold | SS and FF | +29.4 ps SS, +12.0 ps FF | met | 25, 27, 28 |
+| Port skew | 46.9 ps | 25.3 ps | met | 25, 27, 28 |
+| Clock slew | 60 ps | 45.7 ps | met | 25, 27, 28 |
+| Insertion delay | 350 ps | 305.2 ps (macros, SS) | met | 27, 28 |
+| Macro clock pins | 15 ps of 1.0 at SS, 5 ps later at FF | -4.9 to +10.3 ps, -3.4 to +4.3 ps | met | 27, 28 |
+| Whole-block idle power | 15% of full load | 6.6% (3.35 of 50.54 mW) | met | 27, 28 |
+| Full-load power | not above 1.0 | 50.54 against 61.63 mW | met | 27, 28 |
+| Macro clock edges | only with an access or a core reset | none without | met | 27, 28 |
+| Standard-cell idle, partial power | 15%, 75% | 7.9%, 71.2% | met | 27, 28 |
+| SLVT share | 32% | 5.4% of 70,297 cells | met | 27, 28 |
+| Gated flops | 90% | 99.6% (19,776 of 19,851) | met | 27, 28 |
+| Scan | 8 chains, every flop | 5 x 2,481 and 3 x 2,480, no mismatch | met | 27, 28 |
+| Frozen layout | pins, outline, placement of 1.1 | 485 cells added, 0 removed, resized or moved | met | 25, 27, 28 |
 | Die area | 36,500 um2 | 36,413 um2 | met | 25 |
-| IR drop | 3% | 1.77% | met | 25, 27 |
-| Sign-off power | reported | 69.8 mW (release 1.1: 69.7 mW) | reported | 25, 27 |
-| Throughput | 576 cycles a pass | 576 | met | 25, 27 |
-| Throughput at 72 cycles of NoC latency | reported | 576 | reported | 25, 27 |
-| Error responses | outputs of the reference model with the errored beat as zero | directed runs of Cases A to C pass; 16 of 16 bench items | met | 27 |
-| DONE and ERROR of one completion | same fabric cycle | crossing unit bench, 354 cases | met | 27 |
-| Equivalence | netlists equal to RTL | EQUIVALENT; sign-off equiv 6 of 6 | met | 27 |
-| RTL against netlist | register by register | passes, all of `u_mac` on random cycles | met | 27 |
-| Four-state check | no unknown control output | PASS | met | 27 |
-| DRC and LVS | stock block's classes | no judged violation in 77 of 384 windows; LVS 7 of 7 | met | 25, 27 |
-| Coverage | 90% | 99.7% lines, 99.3% branches | met | 25, 27 |
-| Mutants | 85% and 70% | 29 of 30, 20 of 20; survivor 23 | met | 25, 27 |
-| Hand-off views | agree with the layout | within 3.0 ps at SS, TT, FF (largest 2.47 ps) | met | 27 |
-| Sign-off faults | each caught | 10 of 12; the trace build of the two misses mended in e9057c2 | not met | 27 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on faults alone, 29 checks passed | not met | 27 |
-| Size | about 48,000 cells | 70,297 placed cells | above the plan | 27 |
+| IR drop | 3% | 1.77% | met | 25, 27, 28 |
+| Sign-off power | reported | 69.8 mW (release 1.1: 69.7 mW) | reported | 25, 27, 28 |
+| Throughput | 576 cycles a pass | 576 | met | 25, 27, 28 |
+| Throughput at 72 cycles of NoC latency | reported | 576 | reported | 25, 27, 28 |
+| Error responses | outputs of the reference model with the errored beat as zero | directed runs of Cases A to C pass; 16 of 16 bench items | met | 27, 28 |
+| DONE and ERROR of one completion | same fabric cycle | crossing unit bench, 354 cases | met | 27, 28 |
+| Equivalence | netlists equal to RTL | EQUIVALENT; sign-off equiv 6 of 6 | met | 27, 28 |
+| RTL against netlist | register by register | passes, all of `u_mac` on random cycles | met | 27, 28 |
+| Four-state check | no unknown control output | PASS | met | 27, 28 |
+| DRC and LVS | stock block's classes | no judged violation in 77 of 384 windows; LVS 7 of 7 | met | 25, 27, 28 |
+| Coverage | 90% | 99.7% lines, 99.3% branches | met | 25, 27, 28 |
+| Mutants | 85% and 70% | 29 of 30, 20 of 20; survivor 23 | met | 25, 27, 28 |
+| Hand-off views | agree with the layout | within 3.0 ps at SS, TT, FF (largest 2.47 ps) | met | 27, 28 |
+| Sign-off faults | each caught | 12 of 12 (run 27: 10 of 12 before e9057c2) | met | 28 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, clean checkout | met | 28 |
+| Size | about 48,000 cells | 70,297 placed cells | above the plan | 27, 28 |
 
 ## Open items and known weaknesses
 
@@ -111,6 +113,12 @@ record.
   list of 110 bits; in run 25 none of the 41 bits behind release 1.1's list
   changed. `make eqcheck`, `make eco-eqcheck` and `make eco-errors-eqcheck`
   prove the netlists in full (`runs/index.rst`, Table 3).
+- Releases 1.0 and 1.1 were last signed off by run 23. The trace code that
+  their own checks and some of their sign-off faults call has changed since
+  (commits 6ba7b4f, 0b230e2, e9057c2); their own checks passed on it in run
+  28, but their sign-off runs, faults included, were not run again, and one
+  `make signoff` of all three releases has not been run at the present
+  commit.
 - Mutant 23 survives. The reset case is proved closed, and the proof of
   the functional case rests on three unproved assumptions (design review
   row D8, `make mutant-proof`).

@@ -55,8 +55,8 @@ Table 1 lists what the checks found on the way, in order.
                                             from the loop that creates the flop (5375205).
    Gate-level workload: DONE of job 0 not   Same layout as above. With the mend the workload
    set 27.4 ns after its last beat          passes on the netlist, ``pass_cycles`` 576.
-   eqcheck: INCONCLUSIVE after 1,800 s      Same layout. With the mend: EQUIVALENT in 40 s,
-   (run 24)                                 with the patched synthesis's hints.
+   Equivalence check: INCONCLUSIVE after    Same layout. With the mend: EQUIVALENT in 40 s,
+   1,800 s (run 24)                         with the patched synthesis's hints.
    Sign-off slack: -5.6 ps at SS, 2         After the mend the ECO placed the fill-bound logic
    endpoints, ``held_quadrant_mode`` to     differently. The path crosses the release's origin
    ``u_seq.copy_fill_y0[1][1]``             logic (about 850 ps) and then a full adder of the
@@ -252,8 +252,8 @@ Table 3 gives ``make eco-errors-own-checks`` of run 27 at bb95eff.
    Four-state check                 XCHECK PASS
    Crossing unit bench              completion 48, core_reset 288, reset_drop 15,
                                     wrap 3 cases, no failure
-   Equivalence, final database      EQUIVALENT (eqcheck, replace mode, hints of the
-                                    patched synthesis)
+   Equivalence, final database      EQUIVALENT (the team's equivalence check, with
+                                    the hints of the patched synthesis)
    ================================ ==================================================
 
 8 Run 28
@@ -294,8 +294,8 @@ The rtl check's random runs found 0 differences in 64 runs of 20,000 cycles,
 and 3 of the 40 partial-sum bits behind the list moved, as in run 27. Every
 figure equals run 25's record. Both steps took 87 minutes and ended with
 exit 0. Every own check of release 1.1.1 passed with the figures of Table 3,
-and the eqcheck of its final database gave EQUIVALENT. The own checks of
-releases 1.1 and 1.0 beside it passed too (exit 0), eqcheck of each giving
+and the team's equivalence check of its final database gave EQUIVALENT. The own checks of
+releases 1.1 and 1.0 beside it passed too (exit 0), the equivalence check of each giving
 EQUIVALENT. Releases 1.0 and 1.1 were not signed off again, and their last
 sign-off runs are run 23's. A clean clone of commit 01a3e03, which adds to
 e9057c2 only the picture's make target and documents, ran ``.ci/run`` with

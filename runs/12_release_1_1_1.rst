@@ -294,9 +294,9 @@ The rtl check's random runs found 0 differences in 64 runs of 20,000 cycles,
 and 3 of the 40 partial-sum bits behind the list moved, as in run 27. Every
 figure equals run 25's record. Both steps took 87 minutes and ended with
 exit 0. Every own check of release 1.1.1 passed with the figures of Table 3,
-and the team's equivalence check of its final database gave EQUIVALENT. The own checks of
-releases 1.1 and 1.0 beside it passed too (exit 0), the equivalence check of each giving
-EQUIVALENT. Releases 1.0 and 1.1 were not signed off again, and their last
-sign-off runs are run 23's. A clean clone of commit 01a3e03, which adds to
-e9057c2 only the picture's make target and documents, ran ``.ci/run`` with
-no HOME (exit 0, 13 minutes).
+and the team's equivalence check of its final database gave EQUIVALENT. The
+own checks of releases 1.1 and 1.0 beside it passed too (exit 0), the
+equivalence check of each giving EQUIVALENT. Releases 1.0 and 1.1 were not
+signed off again, and their last sign-off runs are run 23's. A clean clone
+of commit 01a3e03, which adds to e9057c2 only the picture's make target and
+documents, ran ``.ci/run`` with no HOME (exit 0, 13 minutes).

@@ -62,8 +62,12 @@ The figures are of the release 1.1.1 layout (commit 47394eb, final DEF
 bit in runs 26, 27 (commit bb95eff) and 28 (commit e9057c2). Sign-off
 figures are the record of run 25 (`runs/signoff.csv`), which the runs with
 the release bars, 27 and 28, matched. Own-check figures are those of runs 27
-and 28, which agree. The release 1.1 figures are in the DCE Specification,
-Section 11.4.
+and 28, which agree. In the Run column, run 25 is the working checkout on
+the layout of 47394eb (sign-off record written at 27dbdad), run 27 a clean
+clone at bb95eff and run 28 a clean clone at e9057c2. Every target is closed
+for release 1.1.1 except the planned size; what stays open is listed below
+the table. The release 1.1 figures are in the DCE Specification, Section
+11.4.
 
 | Target | Specification | Result | Status | Run |
 |---|---|---|---|---|
@@ -105,34 +109,30 @@ Section 11.4.
 record.
 
 - Sign-off's rtl check rests on random cycles for about 230 compare points.
-  Release 1.1.1's configuration leaves all of `u_mac` to them, because with
-  only the 110 recoded MAC bits listed the check compared the product and
-  total bits that they feed and found 37 different in run 25, every
-  difference coming through the recoded bits. In run 27, 3 of the 40 upper
-  partial-sum bits behind the list moved. Releases 1.0 and 1.1 keep the
-  list of 110 bits; in run 25 none of the 41 bits behind release 1.1's list
-  changed. `make eqcheck`, `make eco-eqcheck` and `make eco-errors-eqcheck`
-  prove the netlists in full (`runs/index.rst`, Table 3).
-- Releases 1.0 and 1.1 were last signed off by run 23. The trace code that
-  their own checks and some of their sign-off faults call has changed since
-  (commits 6ba7b4f, 0b230e2, e9057c2); their own checks passed on it in run
-  28, but their sign-off runs, faults included, were not run again, and one
-  `make signoff` of all three releases has not been run at the present
-  commit.
-- Mutant 23 survives. The reset case is proved closed, and the proof of
-  the functional case rests on three unproved assumptions (design review
-  row D8, `make mutant-proof`).
-- Macro power rests on typical-only views, so it is an estimate.
-- The macro clock check's workload windows hold no core reset, and an edge
-  passed only by `scan_en` counts as a failure.
-- The partial-sum model's write-back check is judged at the next write.
-- The testbench's gating checks judge RTL runs only.
-- The ECO script's last step, which gives the new cells on a path within
-  the setup margin their fastest threshold flavour, did not run in the
-  final build, since setup met without it.
-- 70,297 placed cells against about 48,000 planned.
-- `make final` reruns release 1.0's phony finishing targets (same result,
-  some minutes).
+Release 1.1.1's configuration leaves all of `u_mac` to them, because with
+only the 110 recoded MAC bits listed the check compared the product and
+total bits that they feed and found 37 different in run 25, every difference
+coming through the recoded bits. In runs 27 and 28, 3 of the 40 upper
+partial-sum bits behind the list moved. Releases 1.0 and 1.1 keep the list
+of 110 bits; in run 25 none of the 41 bits behind release 1.1's list
+changed. `make eqcheck`, `make eco-eqcheck` and `make eco-errors-eqcheck`
+prove the netlists in full (`runs/index.rst`, Table 3). - Releases 1.0 and
+1.1 were last signed off by run 23. The trace code that their own checks and
+some of their sign-off faults call has changed since (commits 6ba7b4f,
+0b230e2, e9057c2); their own checks passed on it in run 28, but their
+sign-off runs, faults included, were not run again, and one `make signoff`
+of all three releases has not been run at the present commit. - Mutant 23
+survives. The reset case is proved closed, and the proof of the functional
+case rests on three unproved assumptions (design review row D8, `make
+mutant-proof`). - Macro power rests on typical-only views, so it is an
+estimate. - The macro clock check's workload windows hold no core reset, and
+an edge passed only by `scan_en` counts as a failure. - The partial-sum
+model's write-back check is judged at the next write. - The testbench's
+gating checks judge RTL runs only. - The ECO script's last step, which gives
+the new cells on a path within the setup margin their fastest threshold
+flavour, did not run in the final build, since setup met without it. -
+70,297 placed cells against about 48,000 planned. - `make final` reruns
+release 1.0's phony finishing targets (same result, some minutes).
 
 ## Repository
 

@@ -448,11 +448,13 @@ from Tables 1 and 2.
      - Medium
      - The done count passes one more fabric register than the error count,
        the error count is taken only in a cycle in which the done count
-       moves, and completions are also discarded in the cycle in which
-       CORE_RESET is still reported, so DONE and ERROR of one completion
-       are set in the same cycle and a core reset discards both or neither
-       (DCE Specification, Section 6.1; DCE Interface Specification,
-       Section 3.2). CORE_RESET keeps its priority of row B4.
+       moves, and completions are also discarded for two fabric cycles
+       after the core reset, one for the extra register and one for a
+       count that a short core pulse clears, so DONE and ERROR of one
+       completion are set in the same cycle and a core reset discards both
+       or neither (DCE Specification, Section 6.1; DCE Interface
+       Specification, Section 3.2). CORE_RESET keeps its priority of row
+       B4.
      - ``make eco-errors-crossing`` (unit bench of ``dce_config`` that
        holds either count one fabric edge late: 354 cases, 55 of which
        failed on release 1.1, run 24); ``test=core_reset``

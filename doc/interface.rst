@@ -221,11 +221,13 @@ A job completes when the last beat of its last tile has been taken on the
 stream. No read of a job is outstanding when its last beat is taken. The
 completion is counted within 6 fabric cycles. JOBS decrements and
 ``EVENTS.DONE`` is set in the same fabric cycle, the cycle in which the
-completion is counted, and ``EVENTS.ERROR`` is set in that cycle too if any
-of the job's read beats had an error response. The done and error counts
-cross the clock domains as separately synchronized bits, and the done count
-passes one more fabric register than the error count, so the error bit of a
-completion has always arrived when its done bit is decoded.
+completion is counted, and ``EVENTS.ERROR`` is set in that cycle too if any of
+the job's read beats had an error response. The done and error counts cross
+the clock domains as separately synchronized bits, and the done count passes
+one more fabric register than the error count, so the error bit of a
+completion has always arrived when its done bit is decoded. A core reset
+discards the done and error bits of a completion together (DCE Specification,
+Section 6.1).
 
 3.3 Requests that meet
 ----------------------
@@ -431,11 +433,11 @@ and no start in flight. While RECOVERING is 1 the completions of the earlier
 jobs are discarded and START is refused, so a completion of an earlier job is
 never credited to a later one. A start that was in flight when the fabric
 reset asserted either starts a job, which is among the earlier jobs, or is
-dropped. RECOVERING returns to 0 within 8 fabric cycles after the last beat of
-the last earlier job is taken. After a fabric reset, JOBS and BUSY count only
-the jobs started since it, and earlier jobs show in RECOVERING alone. Its configuration words are held stable, because the words that cross
+dropped. Its configuration words are held stable, because the words that cross
 are loaded only while no request or acknowledge is high and are not cleared by
-reset.
+reset. RECOVERING returns to 0 within 8 fabric cycles after the last beat of
+the last earlier job is taken. After a fabric reset, JOBS and BUSY count only
+the jobs started since it, and earlier jobs show in RECOVERING alone.
 
 6.3 Both resets
 ---------------

@@ -610,12 +610,15 @@ can still resolve one fabric cycle apart in their synchronizers. The done
 count therefore passes one more fabric register than the error count, and the
 error count is taken only in a cycle in which the done count moves, so DONE
 and ERROR of one completion are set in the same fabric cycle. Completions are
-discarded while the core reset is seen in the fabric domain and for the cycle
-in which CORE_RESET is still reported after it, which covers the extra
-register, so a core reset discards both or neither. The core reset passes a
-reset synchronizer before ``dce_sync``. It reaches the fabric flops through
-two synchronous stages, and a pulse of 1 ns is held for at least two fabric
-cycles.
+discarded while the core reset is seen in the fabric domain and for two fabric
+cycles after it, so a core reset discards both or neither. One cycle is for
+the extra register of the done count. The other is for a count that a short
+core pulse clears, which can resolve one fabric edge late. The second cycle is
+the first in which STATUS shows CORE_RESET 0. No job can have started by then,
+because START is refused while CORE_RESET is 1, so the ports show no
+difference. The core reset passes a reset synchronizer before ``dce_sync``. It
+reaches the fabric flops through two synchronous stages, and a pulse of 1 ns
+is held for at least two fabric cycles.
 
 6.2 Resets
 ----------
@@ -1248,7 +1251,8 @@ release 1.1 (run 24).
 
 ``dce_config`` passes the done count through one more fabric register, takes
 the error count only in a cycle in which the done count moves, and discards
-completions also while CORE_RESET is still reported (Section 6.1).
+completions also for two fabric cycles after the core reset, one for that
+register and one for a count that a short core pulse clears (Section 6.1).
 
 Table 20 lists the new registers.
 

@@ -8,7 +8,7 @@ MUTANT_PROOF_DEPTH   ?= 25
 
 MUTANT_PROOF = python3 checks/mutant_proof.py --build $(MUTANT_PROOF_BUILD) --timeout $(MUTANT_PROOF_TIMEOUT)
 
-MUTANT_PROOF_TASKS = cone bounded after-reset lane-zero functional
+MUTANT_PROOF_TASKS = cone bounded after-reset lane-zero functional job-end
 
 .PHONY: mutant-proof $(foreach task,$(MUTANT_PROOF_TASKS),mutant-proof-$(task) mutant-proof-$(task)-fault)
 
@@ -36,10 +36,17 @@ mutant-proof-after-reset:
 mutant-proof-lane-zero:
 	$(MUTANT_PROOF) --task lane_zero
 
-# A functional stage-1 load never takes the changed bit, given that a job
-# ends with its single reads closed and the fetch unit idle
+# A functional stage-1 load never takes the changed bit, given the two
+# lemmas of the job-end check and that no burst is outstanding while the
+# core is idle
 mutant-proof-functional:
 	$(MUTANT_PROOF) --task functional
+
+# A job ends with every sample issued and its single reads closed, and the
+# single-read path stays quiet while the core is idle, given that no burst
+# is outstanding then
+mutant-proof-job-end:
+	$(MUTANT_PROOF) --task job_end
 
 # ----------------------------------------------------------------------------
 # Fault runs
@@ -51,5 +58,6 @@ mutant-proof-functional:
 #   after-reset  column sum register loaded one stage early
 #   lane-zero    lane enable compared with < in place of <=
 #   functional   single-read data ready from reset and job start on
+#   job-end      output FIFO read without its empty check
 $(foreach task,$(MUTANT_PROOF_TASKS),mutant-proof-$(task)-fault): mutant-proof-%-fault:
 	$(MUTANT_PROOF) --task $(subst -,_,$*) --fault $(if $(filter bounded,$*),--depth $(MUTANT_PROOF_DEPTH))

@@ -317,6 +317,8 @@ FAULTS = {
               ".enable      (column_valid[6][c] | ~reset_n),"),
     "lane":  ("dce_seq.sv", "lane_enable[l] = {slot_group, 3'(l)} <= job_in_ch_m1;",
               "lane_enable[l] = {slot_group, 3'(l)} < job_in_ch_m1;"),
+    "empty": ("dce_stream.sv", "assign load        = (count != 6'd0) & (~output_valid | pixel_done);",
+              "assign load        = ~output_valid | pixel_done;"),
     "keep":  ("dce_stream.sv", "axis_tkeep      <= 4'(head_present);",
               "axis_tkeep      <= 4'(head_present) ^ head_data[3:0];"),
 }
@@ -603,8 +605,11 @@ FUNCTIONAL_CUT = [
     "fill_cmd_x0", "fill_cmd_x1", "fill_cmd_y0", "fill_cmd_y1", "fill_cmd_empty",
 ]
 
-FETCH_IDLE  = ("idle_quiet", f"dut.core_busy || ({FETCH}.tag_count == 7'd0 && !{FETCH}.ar_valid"
-                             f" && !{FETCH}.ar_stage_valid && {QUIET})")
+# While the core is idle, the fetch unit has no burst outstanding and its
+# single-read path is quiet.
+IDLE_BURSTS = ("idle_bursts", f"dut.core_busy || ({FETCH}.tag_count == 7'd0 && !{FETCH}.ar_valid"
+                              f" && !{FETCH}.ar_stage_valid)")
+IDLE_SINGLE = ("idle_single", f"dut.core_busy || {QUIET}")
 
 # The tag FIFO holds one tag for every burst granted and not yet ended,
 # every grant writes its tag, and a single read's last tag is in the FIFO
@@ -634,8 +639,92 @@ def tag_lemmas():
     return lemmas
 
 
-# Assumptions that no task proves
-UNPROVED = {"job_end_quiet", "idle_quiet", "single_one_beat"}
+# The last sample of a job carries job_last down the pipeline to the
+# stream output. Nothing is issued after it, so every stage ahead of it
+# is empty and the sequencer and the fetch unit's single path are quiet.
+PSUM    = "dut.u_psum"
+REQUANT = "dut.u_requant"
+OUTPUT  = "dut.u_stream"
+DRAINED = (f"{SEQUENCER}.job_active && {SEQUENCER}.slots_finished && !{SEQUENCER}.a_valid && !{SEQUENCER}.b_valid"
+           f" && !{SEQUENCER}.c_valid && !{SEQUENCER}.d_valid && !{SEQUENCER}.single_req_valid"
+           f" && !{SEQUENCER}.single_pending && !{SEQUENCER}.single_ready")
+
+
+def token_lemmas():
+    # stage name, job_last held there, stage holds any sample of column 0
+    stages = [("issue", f"{SEQUENCER}.issue_valid && {SEQUENCER}.issue_job_last", f"{SEQUENCER}.issue_valid"),
+              ("psum0", f"{PSUM}.column_valid[0][0] && {PSUM}.job_last[0]",
+               f"({PSUM}.column_valid[0][0] || {SAMPLER}.lane_valid0 != '0)")]
+    for stage in range(1, 9):
+        stages.append((f"psum{stage}", f"{PSUM}.column_valid[{stage}][0] && {PSUM}.job_last[{stage}]",
+                       f"{PSUM}.column_valid[{stage}][0]"))
+    stages.append(("psum9", f"{PSUM}.column_valid[9][0] && {PSUM}.job_last[9]",
+                   f"({PSUM}.column_valid[9][0] || {PSUM}.final_valid[0])"))
+    for stage in range(1, 5):
+        stages.append((f"requant{stage}", f"{REQUANT}.column_valid[{stage}][0] && {REQUANT}.job_last[{stage}]",
+                       f"{REQUANT}.column_valid[{stage}][0]"))
+
+    # sequencer stages
+    lemmas = [
+        ("slot_tap",     f"{SEQUENCER}.slot_tap_row <= 2'd2 && {SEQUENCER}.slot_tap_column <= 2'd2 && {SEQUENCER}.slot_tap"
+                         f" == 4'({SEQUENCER}.slot_tap_row) * 4'd3 + 4'({SEQUENCER}.slot_tap_column)"),
+        ("stage_a_last", f"!({SEQUENCER}.a_valid && {SEQUENCER}.a_job_last) || {SEQUENCER}.slots_finished"),
+        ("stage_b_last", f"!({SEQUENCER}.b_valid && {SEQUENCER}.b_job_last) || ({SEQUENCER}.slots_finished"
+                         f" && !{SEQUENCER}.a_valid)"),
+        ("stage_c_last", f"!({SEQUENCER}.c_valid && {SEQUENCER}.c_job_last) || ({SEQUENCER}.slots_finished"
+                         f" && !{SEQUENCER}.a_valid && !{SEQUENCER}.b_valid)"),
+        ("stage_d_last", f"!({SEQUENCER}.d_valid && {SEQUENCER}.d_job_last) || ({SEQUENCER}.slots_finished"
+                         f" && !{SEQUENCER}.a_valid && !{SEQUENCER}.b_valid && !{SEQUENCER}.c_valid)"),
+        ("final_valid",  f"!{PSUM}.final_valid[0] || {PSUM}.column_valid[9][0]"),
+    ]
+
+    # pipeline stages
+    occupied = []
+    for label, token, holds in stages:
+        ahead = " && ".join([DRAINED] + [f"!{name}" for name in occupied])
+        lemmas.append((f"token_{label}", f"!({token}) || ({ahead})"))
+        occupied.append(holds)
+    empty = " && ".join(f"!{name}" for name in occupied)
+
+    # output FIFO and register
+    lemmas += [
+        ("fifo_count",   f"{OUTPUT}.count <= 6'd32 && {OUTPUT}.write_pointer == {OUTPUT}.read_pointer + {OUTPUT}.count[4:0]"),
+        ("stream_busy",  f"{OUTPUT}.busy == ({OUTPUT}.count != 6'd0 || {OUTPUT}.output_valid)"),
+        ("token_output", f"!({OUTPUT}.output_valid && {OUTPUT}.output_job_last) || ({DRAINED} && {empty}"
+                         f" && {OUTPUT}.count == 6'd0)"),
+        ("token_end",    f"!{OUTPUT}.stream_job_end || ({DRAINED} && {empty} && {OUTPUT}.count == 6'd0"
+                         f" && !{OUTPUT}.output_valid && !{OUTPUT}.stream_credit)"),
+        ("idle_empty",   f"{SEQUENCER}.job_active || ({empty} && !{SEQUENCER}.a_valid && !{SEQUENCER}.b_valid"
+                         f" && !{SEQUENCER}.c_valid && !{SEQUENCER}.d_valid && {OUTPUT}.count == 6'd0"
+                         f" && !{OUTPUT}.output_valid && !{OUTPUT}.stream_job_end && !{OUTPUT}.stream_credit)"),
+    ]
+    for entry in range(32):
+        window = f"5'(5'd{entry} - {OUTPUT}.read_pointer) < {OUTPUT}.count"
+        lemmas.append((f"token_entry{entry}", f"!({window} && {OUTPUT}.entry[{entry}][37]) || ({DRAINED} && {empty}"
+                       f" && {OUTPUT}.write_pointer == 5'd{(entry + 1) % 32})"))
+
+    # A final sample takes an output credit at issue and holds it until
+    # its pixel leaves the FIFO, so the FIFO never overflows.
+    held = [f"8'({SEQUENCER}.issue_valid && {SEQUENCER}.issue_final && {SEQUENCER}.issue_column_enable[0])"]
+    held += [f"8'({PSUM}.column_valid[{stage}][0] && {PSUM}.final_flag[{stage}])" for stage in range(9)]
+    held += [f"8'({PSUM}.final_valid[0])"]
+    held += [f"8'({REQUANT}.column_valid[{stage}][0])" for stage in range(1, 5)]
+    held += [f"8'({OUTPUT}.count)", f"8'({OUTPUT}.stream_credit)"]
+    lemmas.append(("credits", f"8'({SEQUENCER}.credits) + {' + '.join(held)} <= 8'd32"))
+    return lemmas
+
+
+# The model of job_end keeps the stream output and its credits whole
+JOB_END_CUT = [net for net in FUNCTIONAL_CUT if net not in ("stream_job_end", "stream_credit")]
+
+
+# Assumptions that no task proves, and those that another task proves
+UNPROVED  = {"idle_bursts"}
+PROVED_BY = {"job_end_quiet": "job_end", "idle_single": "job_end"}
+
+# The fetch unit sends every single read with ARLEN 0, and the NoC, as an
+# AXI4 slave, returns arlen + 1 beats with rlast on the last one.
+ENVIRONMENT = {"single_one_beat": "DCE Interface Specification, Section 2.2"}
 
 
 TASKS = {
@@ -653,8 +742,13 @@ TASKS = {
                     "properties": [("assert", LANE)]},
     # functional stage-1 loads never see the changed bit
     "functional":  {"mode": "prove", "engine": "induction", "depth": 3, "fault": "ready", "cut": FUNCTIONAL_CUT,
-                    "properties": [("assume", JOB_END), ("assume", FETCH_IDLE), ("assume", BURST), ("assert", SOURCE)],
+                    "properties": [("assume", JOB_END), ("assume", IDLE_BURSTS), ("assume", IDLE_SINGLE), ("assume", BURST),
+                                   ("assert", SOURCE)],
                     "lemmas": [STRAY] + HANDSHAKE + tag_lemmas()},
+    # a job ends with its samples issued and its single reads closed
+    "job_end":     {"mode": "prove", "engine": "induction", "depth": 3, "fault": "empty", "cut": JOB_END_CUT,
+                    "properties": [("assume", IDLE_BURSTS), ("assume", BURST), ("assert", JOB_END), ("assert", IDLE_SINGLE)],
+                    "lemmas": [STRAY] + HANDSHAKE + tag_lemmas() + token_lemmas()},
 }
 
 
@@ -803,10 +897,16 @@ def main():
 
     # A proof under assumptions that no task proves is not a proof of the
     # mutant, so it is named as conditional.
-    open_assumptions = [label for kind, (label, _) in task.get("properties", [])
-                        if kind == "assume" and label in UNPROVED]
-    if passed and not fault and open_assumptions:
-        print(f"mutant_proof: {name} holds only given the unproved assumptions {', '.join(open_assumptions)}")
+    assumed = [label for kind, (label, _) in task.get("properties", []) if kind == "assume"]
+    if passed and not fault:
+        for label in assumed:
+            if label in PROVED_BY:
+                print(f"mutant_proof: {name} assumes {label}, proved by task {PROVED_BY[label]}")
+            if label in ENVIRONMENT:
+                print(f"mutant_proof: {name} assumes {label}, a requirement on the NoC ({ENVIRONMENT[label]})")
+        open_assumptions = [label for label in assumed if label in UNPROVED]
+        if open_assumptions:
+            print(f"mutant_proof: {name} holds only given the unproved assumptions {', '.join(open_assumptions)}")
     return 0 if passed else 1
 
 

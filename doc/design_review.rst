@@ -357,13 +357,17 @@ scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
        into the lanes and the MAC, partial-sum and requantizer stages is
        overwritten before any functional cycle reads it, which closes the
        reset case found after run 21. A second proof shows that no
-       functional stage-1 load takes the changed bit, but only under three
-       unproved assumptions: a job ends with no sample or single read open,
-       the fetch unit is idle while the core is idle, and the NoC returns a
-       single-read burst as one beat. A bounded check from reset found no
+       functional stage-1 load takes the changed bit, given that a job ends
+       with no sample or single read open, that the fetch unit's
+       single-read path is quiet while the core is idle, that no burst is
+       outstanding while the core is idle, and that the NoC returns a
+       single read (ARLEN 0) as one beat, as AXI4 requires (DCE Interface
+       Specification, Section 2.2). A third proof, run 30, shows the first
+       two from the other two. The third assumption is not proved, so the
+       mutant is not proved equivalent. A bounded check from reset found no
        failure in 48 steps. Each check fails on its damaged copy.
-     - ``make mutant-proof`` (run 22); run record of runs 22 and 23,
-       Section 5
+     - ``make mutant-proof`` (runs 22 and 30); run record of runs 22 and
+       23, Section 5, and of runs 29 to 31
 
 2 Change 1: SRAM clock gating
 =============================

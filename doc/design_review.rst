@@ -365,7 +365,7 @@ scripts after RTL freeze (runs 04 to 07), and none of them changes the RTL.
        Specification, Section 2.2). A third proof, run 30, shows the first
        two from the other two. The third assumption is not proved, so the
        mutant is not proved equivalent. A bounded check from reset found no
-       failure in 48 steps. Each check fails on its damaged copy.
+       failure up to step 47. Each check fails on its damaged copy.
      - ``make mutant-proof`` (runs 22 and 30); run record of runs 22 and
        23, Section 5, and of runs 29 to 31
 

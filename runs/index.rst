@@ -47,6 +47,9 @@ of each run that decided something is in this folder under the run's number.
    26   0b230e2 ECO 1.1.1, GDS     --           --           --        --         0     --
    27   bb95eff release sign-off   +29.8        0            +12.0     --         0     12,842
    28   e9057c2 release sign-off   +29.8        0            +12.0     --         0     12,842
+   29   1aa60a5 stopped (machine)  --           --           --        --         --    --
+   30   46f24d8 mutant 23 proofs   --           --           --        --         --    --
+   31   46f24d8 make signoff       +29.8        0            +12.0     --         0     12,842
    ==== ======= ================== ============ ============ ========= ========== ===== ============
 
 Run 01a used the RTL before the clock multiplexer and the reset bypass were
@@ -155,6 +158,18 @@ every own check of releases 1.0, 1.1 and 1.1.1 passed. Its row gives the
 figures of release 1.1.1. The ECO routes only the nets that it changed, so
 it has no global route overflow of its own. Record: ``12_release_1_1_1.rst``.
 
+Run 29 was one ``make signoff`` with the release bars in a clean clone of
+1aa60a5, stopped in release 1.1.1's sign-off run when the machine was
+replaced; its logs were lost and it gives no result. Run 30 is ``make -k -j
+4 mutant-proof`` at 46f24d8, with the job-end check of commit 31da55d: every
+check and fault run passed in 327 s, and the functional proof of mutant 23
+rests on one unproved assumption, ``idle_bursts``. Run 31 is one ``make
+signoff`` with the release bars in a clean clone of 46f24d8, on the
+replacement machine, which rebuilt the three layouts bit for bit and gave
+SIGNOFF PASS for releases 1.0, 1.1 and 1.1.1, with every own check of the
+three passed (exit 0, 205 minutes). Its row gives the figures of release
+1.1.1. Record: ``13_signoff_all_releases.rst``.
+
 Sign-off history
 ================
 
@@ -189,6 +204,9 @@ within their bar.
    25  47394eb dce_eco_errors record  FAIL (rtl)         --       written
    27  bb95eff dce_eco_errors release FAIL (faults)      10 of 12 23 of 23
    28  e9057c2 dce_eco_errors release PASS, 30 checks    12 of 12 23 of 23
+   31  46f24d8 dce            release PASS, 29 checks    15 of 15 23 of 23
+   31  46f24d8 dce_eco        release PASS, 30 checks    11 of 11 23 of 23
+   31  46f24d8 dce_eco_errors release PASS, 30 checks    12 of 12 23 of 23
    === ======= ============== ======= ================== ======== ========
 
 Sign-off's rtl check compares the final netlist with the RTL register by
@@ -234,6 +252,9 @@ Table 3 gives each run's verdict and how many of those bits moved.
    27  27dbdad dce_eco_errors u_mac.*  pass    3 of 40               811
    27  bb95eff dce_eco_errors u_mac.*  pass    3 of 40               3,268
    28  e9057c2 dce_eco_errors u_mac.*  pass    3 of 40               3,026
+   31  46f24d8 dce            110 bits pass    9 of 37               1,998
+   31  46f24d8 dce_eco        110 bits pass    8 of 41               2,889
+   31  46f24d8 dce_eco_errors u_mac.*  pass    3 of 40               3,037
    === ======= ============== ======== ======= ===================== ========
 
 Runs 09 and 10 of release 1.0 passed the check with the list of ``u_mac.*``
@@ -249,5 +270,5 @@ recoded bits, while the team's equivalence check proved the filled database
 equal to the patched RTL. Release 1.1's check in the same checkout passed,
 and its note listed the 41 bits behind the list as never changed in the
 random cycles. With all of ``u_mac`` listed, release 1.1.1's check passed
-twice in run 27 and once in run 28, and each time 3 of the 40 upper
-partial-sum bits behind the list moved.
+twice in run 27 and once each in runs 28 and 31, and each time 3 of the 40
+upper partial-sum bits behind the list moved.

@@ -200,8 +200,9 @@ crossing unit bench's 354 cases without a failure.
   release to random cycles; release 1.1.1's list holds all of ``u_mac``.
 - The logs and build of run 29 were lost with the machine; its partial
   results are not used anywhere.
-- ``.ci/run`` was run on 67b63f6; the commits after it change documents
-  only.
+- ``.ci/run`` passed with an empty environment in clean clones of 67b63f6
+  and of 7e6df56, which adds this record (exit 0, 698 s); the commits after
+  7e6df56 change documents only.
 - The weaknesses of the earlier records remain: macro power from
   typical-only views, the macro clock check's windows without a core
   reset, the partial-sum model's write-back judged at the next write, and

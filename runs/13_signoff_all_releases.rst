@@ -173,6 +173,14 @@ FF, hold slack +29.4 ps at SS and +12.0 ps at FF, clock slew 45.7 ps, core
 port skew 25.3 ps in the func mode at SS, power 69.78 mW, IR drop 1.77%,
 70,297 placed cells. The make call ended with exit 0 after 205 minutes for
 the three steps.
+The worst paths, the same as in runs 27 and 28::
+
+    setup/func/SS   0.02981 ns, u_mac.g_column[1].tree_sum[0]$_DFF_P_/QN to
+                    u_mac.g_column[1].total[18]$_DFF_P_/D
+    hold/func/FF    0.011984 ns, u_sampler.g_lane[6].v_sum3[0]$_DFF_P_/QN to
+                    u_sampler.g_lane[6].v_sum3[1]$_DFF_P_/SI
+    slew/func/TT    45.7 ps (at most 60), u_seq.copy_fill_x0[0][4]$_DFFE_PP_/CLK
+    drop/VDD        1.7695 % (at most 3), 11.1 mV at u_psum.g_macro[0].sram.macro
 
 5 Own checks (run 31)
 =====================

@@ -73,7 +73,7 @@ table. The release 1.1 figures are in the DCE Specification, Section 11.4.
 |---|---|---|---|---|
 | Setup | 1,066 MHz at SS, 5% OCV | +29.8 ps SS, +230.1 ps TT, +286.8 ps FF | met | 25, 27, 28, 31 |
 | Hold | SS and FF | +29.4 ps SS, +12.0 ps FF | met | 25, 27, 28, 31 |
-| Port skew | 46.9 ps | 25.3 ps | met | 25, 27, 28, 31 |
+| Port skew | 46.9 ps | 25.3 ps (core clock, func, SS) | met | 25, 27, 28, 31 |
 | Clock slew | 60 ps | 45.7 ps | met | 25, 27, 28, 31 |
 | Insertion delay | 350 ps | 305.2 ps (macros, SS) | met | 27, 28, 31 |
 | Macro clock pins | 15 ps of 1.0 at SS, 5 ps later at FF | -4.9 to +10.3 ps, -3.4 to +4.3 ps | met | 27, 28, 31 |
